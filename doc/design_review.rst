@@ -128,36 +128,48 @@ Second review
        in the wrong query.
      - serious
      - The merge takes the lanes strictly in turn, so candidates arrive in vector order, one for each vector.
-     - ``test=short_lists`` (lanes finishing together across a query boundary; a probe bound to the lanes showed
-       the last vector of query 7 and the first two of query 8 finishing in the same cycle)
+     - ``test=short_lists``: four query boundaries where the earlier query's last vector in lane 3 and the later
+       query's first in lane 0 finish in the same cycle (shown by a probe bound to the lanes), with every candidate
+       of the earlier query in its results. A copy of the merge that takes the lowest ready lane first fails the
+       run at query 7.
    * - DR14
      - A query with vectors followed at once by a query with none can free both slots in one cycle, but a credit
        pulse returns one credit. The lost credit eventually stops the fabric.
      - serious
      - Slots free in query order, one a cycle, with one pulse each. A query with no vector waits for the older
        query's slot to free.
-     - ``test=short_lists`` (credits counted exactly)
+     - ``test=short_lists``: five all-empty queries right behind a query with vectors, whose walk ends while the
+       older slot is held (probe), with each credit pulse matched to the oldest query and the credits counted
+       exactly. The run is void below four such pairs. A copy of the slot unit that frees any walked and formed
+       slot with one pulse ends the run with 1 credit of 3.
    * - DR15
      - During a long result stall a lane can overwrite its finished candidate, or stop its datapath halfway through a
        vector while the residual broadcast moves on.
      - serious
      - A lane reserves a candidate place before it starts a vector. About three places a lane keep one start every
        six cycles, and a stall then stops each lane between vectors.
-     - ``test=backpressure`` (one stall from the start of query n's results until query n+1 has been scanned)
+     - ``test=backpressure``: one stall from the start of query n's results until query n+1 has been scanned.
+       All four lanes hold three places with their starts refused for 2,398 cycles (probe). Copies of the lane with
+       one candidate register or with no reservation fail the run at the ports.
    * - DR16
      - List data requested before a core reset can arrive after it and be taken as the list of the first query
        after the reset.
      - serious
      - The interface obliges the fabric to cancel every outstanding list read at a core reset and deliver no beat
        of an earlier request after the reset is released.
-     - ``test=core_reset`` (list reads outstanding at the reset)
+     - ``test=core_reset``: the reset cancels three reads that would fall due after the first request made after
+       it (the run is void with none), and the bench fails on any beat of an earlier request offered after the
+       reset. A copy of the bench's fabric that does not cancel gives wrong results for the first query after the
+       reset.
    * - DR17
      - A ring slot is held for about F + 40 cycles and 340 slots cover 510 cycles, so at a fabric latency of 500
        cycles the rings run dry and the rate falls below two vectors in three cycles.
      - serious
      - The supported fabric latency is derived in the specification's section Throughput and fixed at 450 cycles,
        and the bench runs at 450.
-     - ``test=workload`` at a fabric latency of 450 cycles
+     - ``test=workload`` at a fabric latency of 450 cycles: 666.4 vectors per kilocycle. The port-measured latency
+       in its window is 474 to 497 cycles, because responses queue behind each other at full rate. The same case
+       with the latency set to 500 and 520 gave 633.3 and 609.8 (one-off runs, not among the bench's runs).
 
 Findings of the implementation
 ------------------------------
@@ -220,3 +232,12 @@ Findings of the implementation
        there without delaying the driver's other loads. Hold after the tree is +10.8 ps at SS and +9.2 ps at FF. The
        repair round on the routed block does the same.
      - runs/cts_hold.rst; sign-off ``slack`` at both corners
+   * - DR24
+     - The runs named for DR13 and DR15 did not reach the exact case. In ``short_lists`` the lanes finished together
+       only as lanes 0 and 1, where a fixed-priority merge takes the right lane anyway, so such a merge passed every
+       result. In ``backpressure`` one lane was held by a residual wait as well as by its full candidate places.
+     - serious
+     - Stimulus corrected: a list one vector shorter puts the boundary between lanes 3 and 0, three more such
+       boundaries with short queries were added, and the stalled query's lists are longer, so only the candidate
+       places hold the lanes. Each case was shown failing on a mutated copy of its unit.
+     - ``test=short_lists``, ``test=backpressure``

@@ -796,7 +796,9 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
        FIFO, fabric pauses within responses, late ``fab_req_ready``
    * - ``short_lists``
      - Empty, one-vector and odd-length lists, all-empty queries, an empty last probed list, cluster and query
-       boundaries, lanes finishing together across a query boundary, exact credit counts
+       boundaries, four query boundaries where lane 3 and lane 0 finish in the same cycle with every candidate of
+       the earlier query in its results, credit pulses matched to queries in order, and at least four all-empty
+       queries whose slot frees in the cycle after the query before them (fewer makes the run void)
    * - ``nprobe``
      - ``NPROBE`` of 0, 1, 16 and 17, each followed by a normal query, and a write during a query
    * - ``ties``
@@ -807,7 +809,9 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
      - Every register through the ``clk_cfg`` handshake, and ``RUN`` cleared while a directory walk passes empty
        lists
    * - ``core_reset``
-     - Core reset alone in mid-traffic with list reads outstanding, then an access in the first cycle after it
+     - Core reset alone in mid-traffic with list reads outstanding that would fall due after the first request
+       made after the reset (fewer than one makes the run void), a check that the fabric offers no beat of an
+       earlier request after the reset, then an access in the first cycle after it
    * - ``cfg_reset``
      - ``clk_cfg`` reset alone in mid-access while the search runs, a read raised during the reset, then a request
        in the first cycle after it

@@ -177,6 +177,7 @@ module ivf_slice_tb;
     logic [31:0] beats;
     logic [63:0] due;
     logic [1:0] shape;
+    logic [15:0] reset_count;
   } response_t;
 
   response_t responses [$];
@@ -208,6 +209,19 @@ module ivf_slice_tb;
 
   int credits = CREDITS;
   int credit_pulses = 0;
+
+  // core resets so far, the due times of the reads that the last one cancelled, and the first request after it
+  int core_resets = 0;
+  longint cancelled_due [$];
+  longint first_request_after_reset = -1;
+
+  // Credits return in query order, so each pulse names the oldest query holding a slot. back_to_back counts the
+  // empty queries whose credit follows the previous query's in the next cycle.
+  int slot_queries [$];
+  longint last_credit_edge = -1;
+  int last_credit_query = -1;
+  int back_to_back = 0;
+
   int reset_low_cycles = 0;
   int since_release = 1000;
   longint first_ready_edge = -1;
@@ -262,6 +276,9 @@ module ivf_slice_tb;
     end
     query_taken[query] = 1'b1;
     taken_edge[query] = cycle;
+    if (current_item.credit) begin
+      slot_queries.push_back(query);
+    end
     if (current_item.expect_results) begin
       result_order.push_back(query);
     end
@@ -406,12 +423,31 @@ module ivf_slice_tb;
     response.beats = 32'(beats);
     response.due = 64'(cycle + longint'(fabric_latency));
     response.shape = SHAPE_NORMAL;
+    response.reset_count = 16'(core_resets);
+    if (first_request_after_reset < 0 && core_resets > 0) begin
+      first_request_after_reset = cycle;
+    end
     if (next_shape != SHAPE_NORMAL && beats >= 2) begin
       response.shape = 2'(next_shape);
       next_shape = SHAPE_NORMAL;
     end
     responses.push_back(response);
     request_edge.push_back(cycle);
+  endtask
+
+  task automatic credit_returned();
+    int query;
+    if (slot_queries.size() == 0) begin
+      fail("fab_qry_credit pulsed with no query holding a slot");
+      return;
+    end
+    query = slot_queries.pop_front();
+    if (cycle == last_credit_edge + 1 && query_vectors[query] == 0 && query_vectors[last_credit_query] > 0) begin
+      back_to_back++;
+      note($sformatf("credits of query %0d and empty query %0d in consecutive cycles", last_credit_query, query));
+    end
+    last_credit_edge = cycle;
+    last_credit_query = query;
   endtask
 
   task automatic check_result();
@@ -476,6 +512,14 @@ module ivf_slice_tb;
   task automatic core_reset_edge();
     reset_low_cycles++;
     since_release = 0;
+    if (reset_low_cycles == 1) begin
+      core_resets++;
+      cancelled_due.delete();
+      first_request_after_reset = -1;
+      foreach (responses[r]) begin
+        cancelled_due.push_back(longint'(responses[r].due));
+      end
+    end
     if (reset_low_cycles > RESET_GRACE) begin
       if (fab_in_ready) fail("fab_in_ready high during core reset");
       if (res_valid) fail("res_valid high during core reset");
@@ -505,6 +549,8 @@ module ivf_slice_tb;
     vector_count = 0;
     result_stalled = 1'b0;
     request_stalled = 1'b0;
+    slot_queries.delete();
+    last_credit_edge = -1;
     fault_edge = -1;
     first_ready_edge = -1;
     credits = CREDITS - ((item_active && current_item.credit) ? 1 : 0);
@@ -546,6 +592,9 @@ module ivf_slice_tb;
     if (first_ready_edge < 0 && since_release > RESET_GRACE + 3) begin
       fail("fab_in_ready still low 8 cycles after the core reset ended");
     end
+    if (presenting && presenting_list && int'(current_response.reset_count) != core_resets) begin
+      fail($sformatf("list beat of a request made before core reset %0d offered after it", core_resets));
+    end
     if (fab_in_valid && fab_in_kind == KIND_LIST && !fab_in_ready && since_release > RESET_GRACE) begin
       fail("fab_in_ready low while a list beat is offered");
     end
@@ -562,6 +611,7 @@ module ivf_slice_tb;
       if (credits > CREDITS) begin
         fail("fab_qry_credit pulsed with all three query credits already at the fabric");
       end
+      credit_returned();
     end
     check_result();
     if (fab_in_valid && fab_in_ready) begin
@@ -827,11 +877,14 @@ module ivf_slice_tb;
   endtask
 
   task automatic final_checks();
-    wait_idle();
+    // Count the credits before polling IDLE, because a lost credit keeps IDLE low as well.
+    wait_results(100000);
     wait_cycles(20);
     if (credits != CREDITS) begin
       fail($sformatf("the fabric holds %0d query credits at the end, expected %0d", credits, CREDITS));
     end
+    wait_idle();
+    wait_cycles(20);
     if (requested_beats != beat_budget) begin
       fail($sformatf("%0d list beats requested against %0d that the queries probe", requested_beats, beat_budget));
     end
@@ -974,6 +1027,13 @@ module ivf_slice_tb;
     end
     wait_results(100000);
     final_checks();
+
+    // An empty query whose credit follows the query before it in the next cycle ended its walk while that query
+    // still held its slot.
+    note($sformatf("%0d empty queries freed their slots in the cycle after the query before them", back_to_back));
+    if (back_to_back < 4) begin
+      fail($sformatf("only %0d empty queries freed right behind a query, test is void", back_to_back));
+    end
   endtask
 
   task automatic test_nprobe();
@@ -1137,16 +1197,23 @@ module ivf_slice_tb;
       send_query(q);
     end
 
-    // reset while query 1 is scanned and its lists are outstanding
+    // Reset while query 1 is scanned and its lists are outstanding. Reads issued from query 1's first beat on take
+    // 3,000 cycles, and the reset falls as the last earlier read completes, so that every read it cancels would fall
+    // due after the first request that follows it.
     wait_done(0, 20000);
     wait_items_sent(5000);
     while (first_beat_edge[1] < 0 || responses.size() == 0) begin
       @(posedge clk_core);
     end
+    fabric_latency = 3000;
     wait_cycles(40);
-    if (responses.size() == 0) fail("no list read outstanding at the core reset, test is void");
     cfg_write_register(REG_NPROBE, 32'd7);
-    note($sformatf("NPROBE = 7 acknowledged; core reset with %0d list reads outstanding", responses.size()));
+    while (response_active || (responses.size() > 0 && longint'(responses[0].due) < cycle + 2000)) begin
+      @(posedge clk_core);
+    end
+    if (responses.size() == 0) fail("no list read outstanding at the core reset, test is void");
+    note($sformatf("NPROBE = 7 acknowledged; core reset with %0d list reads outstanding, due from cycle %0d",
+                   responses.size(), responses[0].due));
     @(posedge clk_core);
     #(period_ns * 0.3);
     rst_core_n = 1'b0;
@@ -1163,6 +1230,7 @@ module ivf_slice_tb;
         wait_cycles(40);
         #(period_ns * 0.2);
         rst_core_n = 1'b1;
+        fabric_latency = 150;
         note("core reset released");
       end
     join
@@ -1184,6 +1252,18 @@ module ivf_slice_tb;
       send_query(q);
     end
     wait_results(40000);
+    begin
+      int late;
+      late = 0;
+      foreach (cancelled_due[r]) begin
+        if (cancelled_due[r] > first_request_after_reset) late++;
+      end
+      note($sformatf("%0d of the %0d reads cancelled by the core reset were due after the first request at cycle %0d",
+                     late, cancelled_due.size(), first_request_after_reset));
+      if (late == 0 || first_request_after_reset < 0) begin
+        fail("no read cancelled by the core reset was due after the first request that followed it, test is void");
+      end
+    end
     final_checks();
   endtask
 

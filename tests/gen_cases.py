@@ -245,6 +245,23 @@ class Case:
         self.queries.append((dims, tag, nprobe, table))
         return probed
 
+    def query_apart(self, nprobe, rng):
+        """A query near a random group centre whose probed clusters no earlier query has asked for."""
+        while True:
+            group = rng.randrange(GROUPS)
+            dims = [value + rng.randint(-20, 20) for value in CENTERS[group]]
+            probed = model.rank_clusters(dims, CENTROIDS)[:model.clamp_nprobe(nprobe)]
+            if not any(cluster in self.lengths for cluster in probed):
+                return dims
+
+    def vector_count(self):
+        """Vectors of the queries so far, from the list lengths asked for."""
+        total = 0
+        for dims, _, nprobe, _ in self.queries:
+            probed = model.rank_clusters(dims, CENTROIDS)[:model.clamp_nprobe(nprobe)]
+            total += sum(self.lengths.get(cluster, 0) for cluster in probed)
+        return total
+
     def add_table(self, centroids):
         """Add a table that the bench loads before the queries that name it, with one vector in every list."""
         number = len(self.tables) + 1
@@ -314,6 +331,12 @@ def random_length(low, high, even=False):
     return pick
 
 
+def sustained_length(first, offset):
+    """A length of about 1,100 for a list from vector number first that puts vector first + length + offset in
+    lane 3."""
+    return 1096 + (3 - first - 1096 - offset) % 4
+
+
 def vectors_of(case, index, directory):
     dims, tag, nprobe, _ = case.queries[index]
     return model.search(dims, tag, nprobe, CENTROIDS, directory).vectors
@@ -341,9 +364,11 @@ def backpressure():
     case.add(case.query_near(1), 8, [44, 40, 37, 40, 40, 43, 40, 40])
     case.add(case.query_near(2), 8, [8, 9, 8, 8, 8, 8, 9, 9])
 
-    # While the east port holds query 1, query 3 waits at the lane heads and query 4 fills the rings until the
-    # credits stop the requests. Query 4's first list holds its 16 nearest vectors.
-    case.add(case.query_near(3), 8, [2] * 8)
+    # While the east port holds query 1, every lane fills its three candidate places with vectors of query 3 and is
+    # refused its next start. The four-vector lists keep the next vectors of all four lanes within two runs, whose
+    # residuals are both formed, so only the places hold the lanes. Query 4 fills the rings until the credits stop
+    # the requests. Query 4's first list holds its 16 nearest vectors.
+    case.add(case.query_near(3), 8, [4] * 8)
     case.add(case.query_near(4), 8, [16, 60, 58, 61, 60, 67, 57, 60], [SMALL_REGION] + [0] * 7)
     case.add(case.query_near(5), 8)
 
@@ -369,10 +394,12 @@ def short_lists():
     case.add(empty, 4)
 
     # A sustained list, then short lists at query boundaries. The bench's fabric latency in this run is longer than
-    # a ranking, so the lists of consecutive queries reach idle lanes back to back. With these lengths the last
-    # vector of query 7 and the first of query 8 start in different lanes in the same cycle, the second after a
-    # wait for its residual, so their candidates are ready together.
-    case.add(case.query_near(5), 4, [1100, 1, 1, 1])
+    # a ranking, and the sustained list holds the prefetcher on ring credits until the next two queries are ranked,
+    # so their lists follow it at the full fabric rate. The one-vector lists leave the lanes behind the fabric, and
+    # the five-vector list of query 7 waits for its residual with its first vector in lane 3. Lanes 3, 0, 1 and 2
+    # then start together and stay in step, so the last vector of query 7 (lane 3) and the first of query 8 (lane 0)
+    # finish in the same cycle.
+    case.add(case.query_near(5), 4, [1099, 1, 1, 1])
     case.add(case.query_near(6), 4, [1, 1, 0, 5])
     case.add(case.query_near(7), 4, [2, 2, 1, 0])
     case.add(case.query_near(8), 4, [0, 0, 2, 3])
@@ -386,6 +413,23 @@ def short_lists():
     case.add(case.query_near(12), 16, [1] * 16)
     probed = case.add(case.query_near(13), 16, [3, 0, 2, 1, 0, 5, 1, 0, 2, 2, 0, 1, 4, 0, 0, 1])
     case.first_ids[probed[5]] = 0xFFFFFE
+
+    # Three more query boundaries at which lanes 3 and 0 finish together, on clusters that no other query probes.
+    # The first repeats queries 6 to 8. In the other two the nine-vector list that ends the sustained query waits
+    # for its residual with its first vector in lane 3, and its last vector finishes with the first of the next
+    # query. The empty query behind that one ends its walk while the query before it waits for residuals.
+    rng = random.Random(7)
+    case.add(case.query_apart(4, rng), 4, [sustained_length(case.vector_count(), 5), 1, 1, 1])
+    case.add(case.query_apart(4, rng), 4, [1, 1, 0, 5])
+    case.add(case.query_apart(4, rng), 4, [2, 2, 1, 0])
+    for lengths in ([2, 1, 1, 0], [1, 2, 3, 1]):
+        case.add(case.query_apart(4, rng), 4, [sustained_length(case.vector_count(), 2), 1, 1, 9])
+        case.add(case.query_apart(4, rng), 4, lengths)
+        case.add(empty, 4)
+
+    # a fifth empty query walked while the query before it waits for its residuals
+    case.add(case.query_apart(4, rng), 4, [3, 1, 2, 1])
+    case.add(empty, 4)
     case.write()
 
 
@@ -468,10 +512,13 @@ def registers():
 
 def core_reset():
     case = Case("core_reset", 8, random_length(10, 40), 108)
+
+    # Every list is whole 16-vector requests of 24 beats, so that a read left over from before the reset would pass
+    # the length check and be taken as list data of a later query.
     for group in range(4):
-        case.add(case.query_near(group), 8, [50] * 8)
+        case.add(case.query_near(group), 8, [48] * 8)
     for group in range(4, 7):
-        case.add(case.query_near(group), 8)
+        case.add(case.query_near(group), 8, [16, 32, 16, 48, 32, 16, 16, 32])
     case.write()
 
 
