@@ -195,12 +195,19 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha256
 $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb
 
 # Last repair round on extracted wires
+# ECO_ROUND=0 passes the routed database on unchanged, for a sign-off run of the block as routed.
+ECO_ROUND ?= 1
 $(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(ECO_INPUTS) FORCE
-	$(call stamp)
+	$(call stamp,ECO_ROUND=$(ECO_ROUND))
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
+ifeq ($(ECO_ROUND),0)
+	@echo "== repair round left out: the routed database goes on unchanged"
+	cp $(BUILD_DIR)/5_2_route.odb $@
+else
 	@echo "== repair round"
 	$(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+endif
 
 # Final database, DEF, netlist, SDC, parasitics and timing reports
 $(BUILD_DIR)/6_final.sha256: $(BUILD_DIR)/5_3_eco.odb $(FINAL_INPUTS) FORCE
