@@ -46,7 +46,7 @@ endef
 
 SIGNOFF_JOBS ?= 8
 
-.PHONY: signoff own-checks all synth floorplan scan pdn ir-floorplan global-place stitch repair place picture trial-synth clean FORCE \
+.PHONY: signoff own-checks all synth floorplan scan pdn ir-floorplan global-place stitch repair place picture routed-picture trial-synth clean FORCE \
 	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window
 
 all: final views
@@ -61,6 +61,7 @@ stitch: $(BUILD_DIR)/3_2_stitch.odb
 repair: $(BUILD_DIR)/3_3_repair.odb
 place: $(BUILD_DIR)/3_4_place.odb $(REPORTS)/placed.png
 picture: $(REPORTS)/placed.png
+routed-picture: $(REPORTS)/routed.png
 
 # Synthesis
 $(BUILD_DIR)/1_synth.sha256: $(SYNTH_INPUTS) FORCE
@@ -224,6 +225,12 @@ $(BUILD_DIR)/6_final.def $(BUILD_DIR)/6_final.v $(BUILD_DIR)/6_final.sdc $(BUILD
 $(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.def flow/stream_gds.py
 	@echo "== GDS"
 	$(PYTHON_EXE) flow/stream_gds.py $< $@ 2>&1 | tee $(LOGS)/6_final_gds.log
+
+# Routed picture
+$(REPORTS)/routed.png: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.def flow/routed_picture.py
+	@echo "== routed picture"
+	$(PYTHON_EXE) flow/routed_picture.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.def $@ > $(LOGS)/routed_picture.log 2>&1
+	@grep '^routed_picture' $(LOGS)/routed_picture.log
 
 # Timing models, one corner a session, and the abstract from the SS session
 $(BUILD_DIR)/ivf_slice_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef $(VIEWS_INPUTS)

@@ -60,15 +60,21 @@ foreach inst [$block getInsts] {
 global_route -start_incremental
 
 # Repair on extracted wires
-# Repairs need no margin here, since the slack is read from the extracted wires.
+# The changed nets are timed without wires until they are routed again (EST-0027), so setup is repaired with 10 ps
+# and hold with 5 ps to spare.
+# The scan enable and test enable trees are constant under the SDC's case analysis, which repair_design skips, so the
+# analysis is lifted for it as in the placement and clock tree stages. The routed wires put 162 clock gate test
+# enables on one buffer at 0.62 ns of slew.
 if {$electrical} {
+    unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
 }
 if {$setup_failing} {
-    repair_timing -setup -repair_tns 100
+    repair_timing -setup -repair_tns 100 -setup_margin 10
 }
 if {$hold_failing} {
-    repair_timing -hold
+    repair_timing -hold -hold_margin 5
 
     # Give each endpoint still failing hold a buffer of its own
     # Hold repair buffers the driver's net, which delays the driver's other loads too. A buffer in front of the
@@ -87,7 +93,7 @@ if {$hold_failing} {
     }
     puts "eco: gave $isolated hold endpoints a buffer of their own"
     if {$isolated} {
-        repair_timing -hold
+        repair_timing -hold -hold_margin 5
     }
 }
 

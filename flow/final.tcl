@@ -14,16 +14,23 @@ global_connect
 
 # Rename nets that share a name with an instance
 # Scripts that create a cell and its output net under one name (the scan tie cell, the SRAM clock taps) are legal in
-# the database, but a Verilog reader rejects a cell and a wire of the same name.
+# the database, but a Verilog reader rejects a cell and a wire of the same name. Names are compared without their
+# escapes too: the output registers carry their port's name with escaped brackets (res_data\[37\]), and a SPEF
+# reader takes the port net's node res_data[37]:6 for a pin of that register, which leaves the net unannotated.
+set instance_names {}
+foreach inst [$block getInsts] {
+    dict set instance_names [string map {\\ {}} [$inst getName]] 1
+}
 set renamed 0
 foreach net [$block getNets] {
     set name [$net getName]
-    if {[$block findInst $name] eq "NULL"} continue
+    if {![dict exists $instance_names [string map {\\ {}} $name]]} continue
+    set stem [regsub -all {[][\\]} $name _]
     set suffix 0
-    while {[$block findNet ${name}_net$suffix] ne "NULL" || [$block findInst ${name}_net$suffix] ne "NULL"} {
+    while {[$block findNet ${stem}_net$suffix] ne "NULL" || [$block findInst ${stem}_net$suffix] ne "NULL"} {
         incr suffix
     }
-    $net rename ${name}_net$suffix
+    $net rename ${stem}_net$suffix
     incr renamed
 }
 puts "final: renamed $renamed nets that shared a name with an instance"
