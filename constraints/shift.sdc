@@ -63,12 +63,11 @@ set_output_delay {*}$cfg_outside -max 2000 $cfg_outputs
 set_output_delay {*}$cfg_outside -min 0 $cfg_outputs
 
 # Register handshake between clk_cfg and clk_core
-# The request and acknowledge cross through two-flop synchronizers while address and data are held stable, so
-# every path between the clocks is bounded in delay alone and has no hold check.
+# In shift the handshake paths still cross between the two clocks through their two-flop synchronizers.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# Synchronized handshake, no hold relation between asynchronous clocks
+# Shifted data crossing from clk_cfg into clk_core has no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_cfg] -to [get_clocks clk_core]
-# Same bound from the core back to the register clock
+# In shift the same delay bound holds from the core back to the register clock.
 set_max_delay 1000 -ignore_clock_latency -from [get_clocks clk_core] -to [get_clocks clk_cfg]
-# Synchronized handshake, no hold relation between asynchronous clocks
+# Shifted data crossing from clk_core into clk_cfg has no hold relation between asynchronous clocks.
 set_false_path -hold -from [get_clocks clk_core] -to [get_clocks clk_cfg]

@@ -35,6 +35,49 @@ foreach net [$block getNets] {
 }
 puts "final: renamed $renamed nets that shared a name with an instance"
 
+# Fit each bump pin to the M9 strap under it
+# pdngen puts some straps 3 nm off the 25 um lattice, so a pin centred on its bump stands 3 nm past the strap's edge,
+# and the 3 nm steps break M9's minimum feature length. Each pin takes its strap's edges across and keeps its height.
+set m9 [[ord::get_db_tech] findLayer M9]
+set fitted 0
+foreach net_name {VDD VSS} {
+    set net [$block findNet $net_name]
+    set straps {}
+    foreach swire [$net getSWires] {
+        foreach wire [$swire getWires] {
+            if {![$wire isVia] && [$wire getTechLayer] eq $m9} {
+                lappend straps [list [$wire xMin] [$wire yMin] [$wire xMax] [$wire yMax]]
+            }
+        }
+    }
+    set bterm [$block findBTerm $net_name]
+    set boxes {}
+    foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+            lappend boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+        odb::dbBPin_destroy $bpin
+    }
+    foreach box $boxes {
+        lassign $box x0 y0 x1 y1
+        set x [expr {($x0 + $x1) / 2}]
+        set y [expr {($y0 + $y1) / 2}]
+        set under [lmap strap $straps {
+            lassign $strap left bottom right top
+            expr {$left <= $x && $x <= $right && $bottom <= $y && $y <= $top ? $strap : [continue]}
+        }]
+        if {![llength $under]} {
+            error "final: the $net_name bump pin at ($x, $y) has no M9 strap of its net under it"
+        }
+        lassign [lindex $under 0] left bottom right top
+        set pin [odb::dbBPin_create $bterm]
+        odb::dbBox_create $pin $m9 $left $y0 $right $y1
+        $pin setPlacementStatus FIRM
+        incr fitted
+    }
+}
+puts "final: fitted $fitted bump pins to their M9 straps"
+
 # Write the database, the DEF and the netlist
 # The extraction below drops the router's patch shapes from the session, so nothing is written after it.
 write_db $build_dir/6_final.odb
