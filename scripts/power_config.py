@@ -29,14 +29,15 @@ def liberty_power(path):
         sys.exit(f"power_config: {path} has no rows")
     columns = {name.lower(): name for name in rows[0]}
     master_column = next((columns[key] for key in ("master", "cell", "lib_cell", "ref") if key in columns), None)
-    power_column = next((columns[key] for key in ("total_mw", "power_mw", "total", "power") if key in columns), None)
+    power_column = next((columns[key] for key in ("total_w", "total_mw") if key in columns), None)
     if master_column is None or power_column is None:
         sys.exit(f"power_config: {path} has no master or total power column (columns: {', '.join(rows[0])})")
+    scale = 1000.0 if power_column.lower().endswith("_w") else 1.0
     found = {}
     for row in rows:
         master = row[master_column]
         if master in SPECIFIED_MW:
-            power = float(row[power_column])
+            power = float(row[power_column]) * scale
             found[master] = min(power, found.get(master, power))
     missing = sorted(set(SPECIFIED_MW) - set(found))
     if missing:
@@ -49,6 +50,7 @@ def main():
     parser.add_argument("width", type=float, help="die width in um")
     parser.add_argument("height", type=float, help="die height in um")
     parser.add_argument("--instances", help="power/instances.tsv of a power run made without macro_mw")
+    parser.add_argument("--run", default="", help="the run that wrote --instances, named in the header")
     parser.add_argument("--out", required=True, help="TOML file to write")
     args = parser.parse_args()
 
@@ -63,7 +65,7 @@ def main():
     lines = []
     if args.instances:
         liberty = liberty_power(args.instances)
-        source = f"the Liberty power in {args.instances}"
+        source = f"the Liberty power of {args.run or args.instances}"
     else:
         liberty = {master: 0.0 for master in SPECIFIED_MW}
         source = "no power run, so the whole specified figure"
