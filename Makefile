@@ -285,13 +285,15 @@ scan-shift: $(BUILD_DIR)/scan_netlist.v
 
 # Whole sign-off of the final database and GDS, then the own checks
 # signoff run exits 0 on PASS, OPEN and PARTIAL and 1 on FAIL; its verdict and report stay in build/signoff/full.
+# RECORD=1 renews runs/signoff.csv with the run's figures, to be committed after a change that moves them.
 # The own checks run whatever the verdict, and the target fails if either part failed.
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
 signoff: $(FINAL_DB) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v views
 	@echo "== sign-off: whole run on $(FINAL_DB)"
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) --out build/signoff/full 2>&1 | tee $(LOGS)/signoff.log \
+	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/full 2>&1 \
+	    | tee $(LOGS)/signoff.log \
 	    || status=1; \
 	$(MAKE) own-checks || status=1; \
 	tail -1 $(LOGS)/signoff.log; \

@@ -239,5 +239,7 @@ Findings of the implementation
      - serious
      - Stimulus corrected: a list one vector shorter puts the boundary between lanes 3 and 0, three more such
        boundaries with short queries were added, and the stalled query's lists are longer, so only the candidate
-       places hold the lanes. Each case was shown failing on a mutated copy of its unit.
+       places hold the lanes. Each case was shown failing on a mutated copy of its unit. The longer lists then let a
+       ring credit mutant survive, because the vector it overwrote fell outside the query's 16 results; two of the
+       stalled query's lists now hold its nearest vectors, so every lane's head is among its results.
      - ``test=short_lists``, ``test=backpressure``

@@ -792,8 +792,9 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
      - Lists of at least eight vectors without contention. Prints ``FIGURE result_latency_cycles``.
    * - ``backpressure``
      - Short east stalls, one long stall from the start of query n's results until query n+1 has been scanned,
-       which leaves the rings full so that the ring credits bind, a second stall that fills the query descriptor
-       FIFO, fabric pauses within responses, late ``fab_req_ready``
+       which leaves the rings full so that the ring credits bind and every lane waits on its candidate places, with
+       the vectors at the lanes' heads among the stalled query's results, a second stall that fills the query
+       descriptor FIFO, fabric pauses within responses, late ``fab_req_ready``
    * - ``short_lists``
      - Empty, one-vector and odd-length lists, all-empty queries, an empty last probed list, cluster and query
        boundaries, four query boundaries where lane 3 and lane 0 finish in the same cycle with every candidate of

@@ -44,3 +44,12 @@ Coverage is 99.8% of lines and 99.3% of branches. Two points are excluded in ``s
 reasons (the ``test_mode`` reset bypass, and a candidate push with both spares full, which the reservation rule makes
 unreachable). Two more stay uncovered without proof that they are unreachable: ``candidate_buffer.sv:51`` and
 ``lane_fill_buffer.sv:129``.
+
+With the review cases of commit ``e3f7ee4`` the backpressure run's stalled query had 32 vectors, and the ring credit
+mutant of ``list_prefetcher.sv:277`` survived (29 of 30, 18 of 20): lane 0's frozen credit let an 86th vector
+overwrite the vector at the head of its ring, which was not among the query's 16 results. Two of that query's lists
+now hold codes near zero, so the vectors at every lane's head are its nearest. The mutant run
+(``--only lock,design,bench,mutants -j 2``) then caught 29 of 30 and 19 of 20, mutant 90 by ``test=backpressure``;
+coverage is 100% of lines and 99.6% of branches. The same mutant on lanes 1 to 3 alone would not be caught, because
+only lane 0's credit binds alone in this run.
+

@@ -368,7 +368,10 @@ def backpressure():
     # refused its next start. The four-vector lists keep the next vectors of all four lanes within two runs, whose
     # residuals are both formed, so only the places hold the lanes. Query 4 fills the rings until the credits stop
     # the requests. Query 4's first list holds its 16 nearest vectors.
-    case.add(case.query_near(3), 8, [4] * 8)
+    # The lanes stop at vectors of query 3's fourth and fifth lists, which hold its eight nearest vectors. A ring
+    # written past its last slot overwrites the vector at its head, so the results show it. Lane 0's credit alone
+    # holds back the three-vector request that ends query 4's 67-vector list, which goes to lanes 2, 3 and 0.
+    case.add(case.query_near(3), 8, [4] * 8, [0, 0, 0, SMALL_REGION, SMALL_REGION, 0, 0, 0])
     case.add(case.query_near(4), 8, [16, 60, 58, 61, 60, 67, 57, 60], [SMALL_REGION] + [0] * 7)
     case.add(case.query_near(5), 8)
 
