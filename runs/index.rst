@@ -80,7 +80,7 @@ what followed.
      - cts_hold.rst, route_memory.rst
    * - Own hold buffers on failing endpoints
      - ``24b6168``
-     - global route; detailed route on 8 threads stopped before 20% of its first pass, then started on 4
+     - global route; the detailed routes stopped by hand were in fact progressing
      - -72.6 at global route (-7.1 after the tree)
      - -13,022
      - -10.3 (+9.2 after the tree)
@@ -88,3 +88,13 @@ what followed.
      - \-
      - 43,030 with macros (60%)
      - cts_hold.rst, route_memory.rst
+   * - Detailed route and first whole sign-off, no repair round
+     - ``24b6168`` database, ``9bd1526`` scripts
+     - detailed route (0 router violations), final, GDS, whole sign-off run
+     - -77.4 at SS
+     - -10,080
+     - -6.5 at FF
+     - 0
+     - 14 (M9.L.1 at bump pins)
+     - 42,792 with macros (60.5%)
+     - route_memory.rst, signoff_first.rst

@@ -82,8 +82,22 @@ trimmed above 4 MB (``ROUTER_MALLOC`` in the Makefile). Whether the allocator se
 measured. Limiting glibc to two arenas made pin access several times slower and was dropped. The machine has a
 48 GB swap file, added by hand and not part of the repository; the README asks for swap on a machine of this size.
 
-Not done
---------
+Completed run
+-------------
 
-No routed database of the whole block exists yet, so the GDS, the final netlist and the whole sign-off run are still
-missing.
+The run of the ``24b6168`` database with the scripts of ``7d6f702`` (8 router threads, ``ROUTER_MALLOC``, 48 GB of
+swap) completed in 5,900 s, extraction included, with no router violation. Its passes, from standard output:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 35885.      first pass, 46.9 GB
+   [INFO DRT-0199]   Number of violations = 4725.
+   [INFO DRT-0199]   Number of violations = 3038.
+   [INFO DRT-0199]   Number of violations = 79.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 5.
+   [INFO DRT-0199]   Number of violations = 0.
+   Total wire length = 1198599 um.
+   detail_route: wrote build/ivf_slice/5_2_route.spef after 5900 s
+
+The first whole sign-off run on this database is recorded in signoff_first.rst.

@@ -1,0 +1,83 @@
+First whole sign-off run
+========================
+
+``make signoff ECO_ROUND=0`` on commit ``9bd1526``: the routed block of route_memory.rst went to the final stage
+without the repair round, then to the GDS, the timing views, the whole sign-off run in both modes at SS, TT and FF
+(``signoff run signoff/ivf_slice.toml -j 8``, 58 minutes with the repair round running beside it) and the own checks.
+The verdict was ``SIGNOFF FAIL``. Most of the failures were rows of ``signoff/pending`` under which nothing failed any
+more, which the run counts as a failure. The checks that found a fault in the block are below.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+     - Cause
+     - Fix
+   * - ``parasitics``, ``power``, ``ir``
+     - 113 of 157,940 nets without parasitics; power and IR not computed
+     - The output registers carry their port's name with escaped brackets (``res_data\[37\]``). The SPEF readers take
+       the port net's node ``res_data[37]:6`` for a pin of that register.
+     - The final stage also renames a net whose name an instance has once escapes are removed (``de24749``)
+   * - ``drc``
+     - 14 markers of ``M9.L.1`` (minimum feature length), all at bumps of the 125 um row
+     - Some M9 straps lie 3 nm off the 25 um lattice, and the 2 um bump pins, centred on the bumps, stood 3 nm past
+       their strap's edge.
+     - The final stage gives each bump pin its strap's edges (``bb9799f``)
+   * - ``slack``, ``shift``
+     - Setup -1.476 ns at SS on ``rst_core_n`` into its synchronizer
+     - The shift constraints kept the func mode's 1 ns reset bound under the 2 ns shift input budget.
+     - The reset pins are held deasserted in shift (``de24749``)
+   * - ``exceptions``
+     - 3 of 16 exceptions without a reason, all in the shift constraints
+     - Not found by reading: the same text passes in the func constraints.
+     - Each shift exception has a reason line of its own directly above it (``bb9799f``)
+   * - ``electrical``
+     - 1,047 pins over the 320 ps slew limit at SS, worst 624 ps
+     - Clock gate copies' test enables, up to 162 on one buffer: the placement estimate at the tree showed no
+       violator, and the repair round ran ``repair_design`` with the case analysis of ``scan_en`` and ``test_mode``
+       in force, which skips those nets.
+     - The repair round lifts that case analysis for ``repair_design`` (``de24749``)
+   * - ``slack``, ``func``
+     - Setup -77.4 ps at SS (519 endpoints, -10.1 ns in all); hold -3.9 ps at SS (6 endpoints) and -6.5 ps at FF
+       (46 endpoints), all hold misses on ``fab_in_data`` input registers
+     - No repair round on the routed wires
+     - The repair round (``make eco``)
+   * - ``record``
+     - ``runs/signoff.csv`` missing
+     - The file is written by a run with ``--record``
+     - ``make signoff RECORD=1``
+
+Passed, among others: ``routing`` (no router marker, open or short), ``antenna``, ``lvs``, ``equiv``, ``structure``,
+``gatesim`` on the final netlist, ``crossings``, ``grid``, ``macros``, ``placement``, ``clocks``, ``corners``,
+``sdc``, ``constrained``, ``bench``, ``coverage``, ``mutants`` and ``goals``.
+
+.. code-block:: text
+
+   FAIL  routing      6 of 7 items passed, 3488 s
+           fail pending/*: nothing fails under the pending row ivf_slice:routing: remove the row
+   OPEN  drc          3 of 4 items passed, 2093 s
+           fail rule/M9.L.1: 14 of 'Minimum feature length of M9 : 40nm' at (26.00, 126.00) in ivf_slice, ...
+   OPEN  slack        26 of 36 items passed, 1145 s
+           fail setup/func/SS: -0.077449 ns (at least 0), g_lane[0].u_scan_lane.u_fill_buffer.fill_set/QN to
+           g_lane[0].u_scan_lane.u_bank0.u_ram/wd_in[2]; 519 of 55108 endpoints miss, by 10.08 ns in all
+   figures: ... placed_cells=155962 utilisation_pct=60.47 wire_length_um=1.1986e+06 router_violations=0
+            drc_violations=14 setup_slack_func_SS_ns=-0.077449 hold_slack_func_FF_ns=-0.006507
+            clock_latency_ns=0.3876 clock_skew_ns=0.0997 port_skew_ns=0.0645
+
+The power run's instance table gave each macro's Liberty power at TT over the workload window: 2.877 mW for
+``fakeram7_256x256``, 2.866 mW for ``fakeram_256x128`` and 0.144 mW for ``fakeram_256x64``. The power settings add
+the rest of the specified 5, 4 and 1 mW (``0654d3b``).
+
+The mutant figures of this run (29 of 30, 18 of 20) are those of the bench before ``359a7c6``, which answers the ring
+credit survivor.
+
+Own checks on the final database
+--------------------------------
+
+``make own-checks`` ran after the sign-off run, on a final database rebuilt with the fixed final stage. The clock
+report failed: the clock of lane 3's bank 0 leads its registers by 22.8 ps at SS against 50 +- 15 ps. Its tap buffer
+stands beside its tree buffer and drives 167 um to the macro's clock buffer alone, while the other banks' taps drive 4
+to 147 um. The tree script should place each tap between its tree buffer and its macro; the repair round does not
+move it, because the SPEF that it reads cannot be mapped onto the tap nets (the name clash of DR22), so it cannot
+measure the lead.
