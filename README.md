@@ -6,62 +6,70 @@ one HBM3E channel. It ranks a 96-dimension int8 query against the 256 coarse cen
 vectors every three cycles, and returns each query's 16 nearest vectors on its east port. It is implemented flat in
 ASAP7 at 1.0 GHz with 12 SRAM macros and a power grid fed from the package bumps.
 
-![Placed layout](doc/placed.png)
+![Routed layout](doc/routed.png)
 
-The placed block (132,900 cells, placement of commit `7798a8e`, which every later run starts from): the lane banks in
-the west columns, the centroid macros and the directory in the east, logic between and in the middle band.
+The routed block (signal layers M2 to M7 of the GDS of the first whole sign-off run, commit `9bd1526`): the lane banks
+in the west columns, the centroid macros and the directory in the east, logic between and in the middle band. The
+placed picture is `doc/placed.png`.
 
 ## Targets and results
 
-Nothing here is signed off: detailed routing of the whole block has not finished on this machine, so no GDS exists
-and no whole sign-off run has been made. Bench, coverage and mutant figures come from
-`signoff run signoff/ivf_slice.toml --only lock,design,bench,coverage,mutants,size` on commit `24b6168` (6 groups
-passed); layout figures from `make` on commit `24b6168` (placement, clock tree and global route, runs/cts_hold.rst),
-except where the table names another run.
+Nothing here is signed off. The block is routed with no router violation and has a GDS, and `make signoff` has run
+the whole sign-off on it in both modes at SS, TT and FF. The verdict was `SIGNOFF FAIL`: setup at SS, hold by a few
+picoseconds, slew on the test enable nets and five faults of the final stage and the shift constraints, which later
+commits fix (runs/signoff_first.rst). Figures name their run:
+
+- run A: `make signoff ECO_ROUND=0` on commit `9bd1526`, the routed block without the repair round (whole run);
+- run B: `signoff run --only power,ir,drc,parasitics,exceptions,sdc,constrained,slack,electrical` on the same routed
+  block with the final stage of commit `0654d3b`;
+- run C: `signoff run --only lock,design,bench,mutants` and `--only coverage` on commit `359a7c6` (the bench as it
+  stands).
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles | met in RTL simulation |
-| First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` | met in RTL simulation |
-| Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor) | met in RTL simulation |
-| Top-k insert | one cycle | one cycle | `rtl/topk_queue.sv`, bench | met |
-| Setup at SS, `func` | slack at least 0 | -7.1 ps after the tree; -72.6 ps (TNS -13.0 ns) with global route wires | `make route` up to global route | open: 731 endpoints, mostly the lane banks' write data (runs/rtl_freeze.rst) |
-| Hold, `func` | slack at least 0 | +10.8 ps at SS, +9.2 ps at FF after the tree; -6.4 and -10.3 ps with global route wires | `flow/cts.tcl`, `flow/global_route.tcl` | open until routed and repaired |
-| `shift` mode timing | slack at least 0 | not run | | open |
-| Clock tree | SRAM clocks about 50 ps ahead of their registers | skew 86.8 ps at SS, port registers within 44.4 ps of the mean; SRAM lead 33.7 to 49.3 ps at SS | `scripts/clock_report.tcl` on the tree (placement estimates) | open: one SRAM outside 50 +- 15 ps |
-| SLVT share | at most 35% of instances | 12.8% of 155,962 cells (no fill, decap or tap) | `scripts/check_vt_mix.tcl` on the clock tree database | met after the tree |
-| Static IR at 1.25 times peak | at most 3% per rail | VDD 1.64%, VSS 1.76% (estimate) | `make ir-floorplan` (runs/ir_floorplan.rst) | estimate at the floorplan; sign-off `ir` open |
-| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS | `scripts/check_bumps.tcl` | met |
-| Utilization at the floorplan | 53% | 53.2% (core 326.16 x 218.16 um) | `make floorplan` | met |
-| Memory BIST | passes on the final netlist | passes in RTL simulation and on the synthesized netlist (sign-off `gatesim`) | bench `test=bist` | open on the final netlist |
-| Size | about 52,000 instances (estimate) | 131,044 synthesized, 132,900 placed, about 147,000 with the tree and hold cells | `make synth`, `make place`, `make cts` | recorded, past the plan's estimate (runs/synth_trial.rst) |
-| Coverage | 90% of lines and branches | 100.0% lines, 99.6% branches | sign-off `coverage` | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (runs/mutants.rst) | met; two survivors listed |
-| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles (RTL), pass on the placed netlist | `make xcheck` | met on RTL and placed netlist |
-| Scan shift | every chain shifts | 16 chains, 25,068 flops, 64 bits each, with 14,604 hold buffers on the links | `scripts/scan_shift.sh` on a netlist of the clock tree database | met after the tree; final netlist open |
+| Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (runs A, C) | met in RTL simulation |
+| First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (runs A, C) | met in RTL simulation |
+| Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run A's own checks) | met in RTL simulation |
+| Setup at SS, `func` | slack at least 0 | -77.4 ps, 519 endpoints (-10.1 ns in all), mostly lane bank write data | sign-off `slack` (runs A, B) | open: the repair round is the next run |
+| Setup at TT and FF, `func` | slack at least 0 | +114.4 ps and +171.8 ps | sign-off `slack` (run A) | met |
+| Hold, `func` and `shift` | slack at least 0 | -3.9 ps at SS (6 endpoints), -6.5 ps at FF (46), all on `fab_in_data` input registers | sign-off `slack` (run B) | open: the repair round |
+| `shift` setup | slack at least 0 | met once the reset pins are held in shift | sign-off `slack` (run B) | met |
+| Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +23.7 ps at SS | sign-off `slack` (run B) | met, with little margin |
+| Slew | at most 320 ps | 1,047 pins over at SS, worst 624 ps, all clock gate test enables | sign-off `electrical` (run B) | open: the repair round |
+| Routing | no router marker, open or short | 0 | sign-off `routing` (run A) | met |
+| DRC and LVS | no class beyond a stock block's | DRC: 14 `M9.L.1` at the bump pins (fixed in the final stage since); LVS clean | sign-off `drc`, `lvs` (run A) | LVS met; DRC open until the next whole run |
+| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run A) | met |
+| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | skew 99.7 ps at SS, port registers within 64.5 ps; SRAM lead 22.8 to 63.0 ps | sign-off `clocks`, `scripts/clock_report.tcl` (run A) | open: lane 3 bank 0 at 22.8 ps |
+| Power at TT, workload window | reported | see runs/signoff_first.rst | sign-off `power` (run B) | computed |
+| Static IR at 1.25 times peak | at most 2.4% per rail (the specification's limit) | see runs/signoff_first.rst | sign-off `ir` (run B) | see `signoff/pending` |
+| SLVT share | at most 35% of instances | 12.8% of 155,962 cells after the tree | `scripts/check_vt_mix.tcl` | met after the tree; not rerun on the final database (the floorplan check crashed first, see `signoff/pending`) |
+| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS | `scripts/check_bumps.tcl` | met at the floorplan |
+| Utilization at the floorplan | 53% | 52.6% of the core by synthesized area; 60.5% placed with the tree and repair | own floorplan check, sign-off `placement` (run A) | met |
+| Memory BIST | passes on the final netlist | passes | sign-off `gatesim`, `test=bist` (run A) | met |
+| Size | about 52,000 instances (estimate) | 131,032 synthesized, 155,962 placed with the tree and hold cells | sign-off `size`, `placement` (run A) | recorded, past the plan's estimate (runs/synth_trial.rst) |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off `coverage` (run C) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (run C, runs/mutants.rst) | met; two survivors listed |
+| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run A's own checks) | met |
+| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run A's own checks) | met |
 | Peak power window | all lanes read, all fill banks write, the ranker ranks | 3,700 to 7,800 ns of the workload run | `make power-window` (runs/power_window.rst) | met in RTL simulation |
 
 ## Status
 
-RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst): a later change to `rtl/` needs a reason from a
-report, a review finding or a failing test.
+RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). No RTL change followed it.
 
-Closed: the RTL at full size with all 12 macros, the eleven-run bench, coverage and mutants, the floorplan and the
-bump-registered grid with its IR estimate, scan chains stitched by location, placement, the clock trees with hold
-met at both corners after the tree, global routing with no overflow, and the scripts of every later stage (routing,
-repair round, final database, GDS, views) with `make signoff`, which runs the whole sign-off and the own checks.
+Closed: the RTL at full size with all 12 macros, the bench with the cases of both reviews (runs/review_cases.rst),
+coverage and mutants, the floorplan and the bump-registered grid, scan chains stitched by location, placement, the
+clock trees, global and detailed routing with no violation, the GDS, LVS, equivalence and gate-level simulation of the
+final netlist, and the own checks of scan shift, four-state reset and vector latency on it.
 
-Open, each listed in `signoff/pending`: detailed routing of the whole block, which needs about the machine's whole
-memory (a 47.8 GB peak in its first pass) and has not finished in any run yet (runs/route_memory.rst; the latest run
-was down to 1,459 violations in its fourth pass when this was written); with it the
-GDS, the final netlist and the whole sign-off run in both modes and at both corners. Setup is 72.6 ps short at SS
-with global route wires. The reset pin's budget leaves about 50 ps from `rst_core_n` to its synchronizer (see
-`reset_budget` in `signoff/pending`). The synthesized size is 2.5 times the plan's estimate and past the
-specification's ceiling of 104,000 cells (`doc/design_review.rst`, DR20).
+Open, each listed in `signoff/pending`: the repair round on the routed block (`make eco`), which repairs setup, hold and
+the test enable slew and needs another detailed route; the whole sign-off run after it, which also checks the fixes of
+the final stage; the SRAM clock of lane 3's bank 0; the own floorplan check on the final database, which crashed in
+OpenROAD; and the size, 2.5 times the plan's estimate and past the specification's ceiling of 104,000 cells
+(`doc/design_review.rst`, DR20).
 
 CI (`make ci`) runs the function checks with mutants, the flow through global placement and scan stitching, the early
-sign-off run and the own checks. A run from a fresh clone took 45 minutes on 4 threads (global placement alone about
-25), over the 20 minutes aimed at.
+sign-off run and the own checks.
 
 ## Tools
 
@@ -91,7 +99,8 @@ checks.
 | `make checks` | own floorplan, scan, bump and Vt checks on a database |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, repair round, final database, netlist, SDC and SPEF |
 | `make gds`, `make views` | `build/ivf_slice/6_final.gds`; `ivf_slice.lef` and `ivf_slice_SS.lib`, `ivf_slice_FF.lib` |
-| `make signoff` | the whole sign-off run on the final database and GDS, then the own checks (`make own-checks`) |
+| `make routed-picture` | the signal layers of the final GDS as a picture |
+| `make signoff` | the whole sign-off run on the final database and GDS, then the own checks (`make own-checks`); `ECO_ROUND=0` leaves the repair round out, `RECORD=1` renews `runs/signoff.csv` |
 | `make power-window` | the peak window of the workload run, which the sign-off power settings name |
 
 Every stage writes a database checkpoint under `build/ivf_slice/` and reruns only when the content of its inputs
@@ -101,8 +110,7 @@ and needs more memory than a 48 GB machine has: give such a machine at least 32 
 `signoff/ivf_slice.power.toml` is written by `scripts/power_config.py` from the die size: one feed point on each
 in-outline bump, the peak window of the workload run, and the power added for each macro. That is the
 specification's figure less the Liberty power that sign-off's power run gives the macro at that activity
-(`--instances` with that run's `power/instances.tsv`). No power run on a final netlist exists yet, so the file now
-adds the whole specified figure, which counts the Liberty's share twice.
+(`--instances` with that run's `power/instances.tsv`), here from the power run of run A (runs/signoff_first.rst).
 
 ## Documents
 
