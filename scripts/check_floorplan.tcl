@@ -434,8 +434,12 @@ if {"pins" in $groups} {
 }
 
 # Routing levels that a wire reaches
+# One decoder serves every wire. Deleting a decoder by hand freed it twice once SWIG released it too, which crashed
+# the check on a routed database.
+set wire_decoder [odb::dbWireDecoder]
+
 proc wire_levels {wire} {
-    set decoder [odb::dbWireDecoder]
+    set decoder $::wire_decoder
     $decoder begin $wire
     set levels {}
     while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
@@ -447,7 +451,6 @@ proc wire_levels {wire} {
             lappend levels [[[$decoder getVia] getTopLayer] getRoutingLevel]
         }
     }
-    odb::delete_dbWireDecoder $decoder
     return $levels
 }
 
