@@ -243,3 +243,51 @@ Findings of the implementation
        ring credit mutant survive, because the vector it overwrote fell outside the query's 16 results; two of the
        stalled query's lists now hold its nearest vectors, so every lane's head is among its results.
      - ``test=short_lists``, ``test=backpressure``
+   * - DR25
+     - The output registers carry their port's name with escaped brackets (``res_data\[37\]``). A SPEF reader takes
+       the port net's nodes (``res_data[37]:6``) for pins of that register, so 113 output nets had no parasitics and
+       sign-off could not compute power or IR drop.
+     - serious
+     - The final stage renames every net whose name an instance has once escapes are removed. Output ports then
+       connect through ``assign`` statements in the netlist.
+     - Sign-off ``parasitics``, ``power`` and ``ir`` (runs/signoff_first.rst)
+   * - DR26
+     - After routing, the test enables of the clock gate copies, up to 162 on one buffer, had 624 ps of slew against
+       320 ps. The placement estimate after the tree showed no violator, and the repair round ran ``repair_design``
+       with the case analysis of ``scan_en`` and ``test_mode`` in force, which skips those nets.
+     - serious
+     - The repair round lifts that case analysis for ``repair_design``, as placement and the tree do. Its run stopped
+       in detailed routing (DR30), so the fix has not reached a routed database.
+     - Sign-off ``electrical``, open
+   * - DR27
+     - Some M9 straps lie 3 nm off the 25 um bump lattice, and the 2 um bump pins, centred on the bumps, stood 3 nm
+       past their strap, which broke M9's minimum feature length at 14 places.
+     - minor
+     - The final stage gives each bump pin its strap's edges.
+     - Sign-off ``drc`` (runs/signoff_first.rst)
+   * - DR28
+     - The shift constraints kept the 1 ns bound of the reset pins under the 2 ns shift input budget, which no layout
+       can meet (-1.48 ns).
+     - minor
+     - The reset pins are held deasserted in shift, as the scan shift simulation drives them.
+     - Sign-off ``slack`` in ``shift``
+   * - DR29
+     - The clock tap of lane 3's bank 0 stands beside its tree buffer and drives 167 um alone to the macro's clock
+       buffer, so that SRAM clock leads its registers by 22.8 ps at SS instead of 50 +- 15.
+     - minor
+     - None yet. The tree script is to place each tap between its tree buffer and its macro.
+     - ``scripts/clock_report.tcl``, failing (``clock_report`` in signoff/pending)
+   * - DR30
+     - The repair round's detailed route on the routed block stopped after about 100 minutes with DRT-1231 (a scan
+       enable pin of an unchanged flop without access point), after the repair had reached +0.2 ps of setup and met
+       hold on the extracted wires. The run writes nothing before the route, so the repairs were lost.
+     - serious
+     - None yet. The repairs are to move before detailed routing, onto the global route, so that the repair round
+       on the routed block is left with few changes.
+     - runs/signoff_first.rst
+   * - DR31
+     - The own floorplan check deleted each wire decoder by hand, which SWIG freed again. It had only seen databases
+       without wires, and aborted with a double free on the routed one.
+     - minor
+     - One decoder serves every wire.
+     - ``make checks`` on the final database

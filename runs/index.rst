@@ -98,3 +98,25 @@ what followed.
      - 14 (M9.L.1 at bump pins)
      - 42,792 with macros (60.5%)
      - route_memory.rst, signoff_first.rst
+   * - Repair round on the routed block, twice
+     - ``de24749``
+     - repair done (setup +10.2, hold +5.0 on the extracted wires); detailed route stopped with DRT-1231 in its third
+       pass
+     - \-
+     - \-
+     - \-
+     - 0
+     - 6,617 after the first pass
+     - \-
+     - signoff_first.rst
+   * - Whole sign-off with the final stage's fixes, no repair round
+     - ``a594aac``
+     - final, GDS, whole sign-off run (``SIGNOFF OPEN``, 26 checks pass)
+     - -77.4 at SS
+     - -10,080
+     - -6.5 at FF
+     - 0
+     - 0
+     - 42,792 with macros (60.5%)
+     - signoff_first.rst
+

@@ -81,3 +81,57 @@ stands beside its tree buffer and drives 167 um to the macro's clock buffer alon
 to 147 um. The tree script should place each tap between its tree buffer and its macro; the repair round does not
 move it, because the SPEF that it reads cannot be mapped onto the tap nets (the name clash of DR22), so it cannot
 measure the lead.
+
+Check of the fixes
+------------------
+
+``signoff run --only power,ir,drc,parasitics,exceptions,sdc,constrained,slack,electrical -j 4`` on the routed block
+with the final stage and constraints of ``0654d3b`` passed every group but ``slack`` and ``electrical``. Power is
+119.2 mW at TT over the workload window (48.7 mW in the macros, 21.5 mW in the clock, 1.8 mW leakage), the static IR
+drop 1.16% (8.1 mV) from the 59 bumps against 2.4%, and DRC has no marker outside the classes that stock blocks
+break. The reset pin reaches its synchronizer with +23.7 ps at SS, and shift setup is +745.3 ps.
+
+Repair round
+------------
+
+``flow/eco.tcl`` ran twice on the routed block beside the sign-off runs. It reads the router's SPEF, in which the tap
+nets of DR22 and the output nets of DR25 are only partly mapped, and starts from setup -114.1 ps at SS and hold
+-11.5 ps at FF. The first run, without margins, reached +0.2 ps of setup with 378 resized cells and 10 copies and met
+hold with 57 buffers; it was stopped by hand when the sign-off run showed that its ``repair_design`` had skipped the
+test enables. The second, with the case analysis lifted (39 buffers in 34 nets), a 10 ps setup margin and a 5 ps hold
+margin, reached +10.2 ps with 479 resized cells and 12 copies and +5.0 ps of hold with 333 buffers. It changed 1,643
+nets, and its detailed route stopped in the third pass:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 6617.
+   [INFO DRT-0195] Start 2nd optimization iteration.
+   [ERROR DRT-1231] Pin g_lane\[2\].u_scan_lane.u_fill_buffer.g_set\[1\].g_slot\[1\].slot_data\[100\]/SE does not
+   have access point
+   Error: eco.tcl, 133 DRT-1231
+
+The pin belongs to a flop that the repair left in place, on a scan enable net that it rebuffered. The script writes
+its database only after the route, so nothing of the round was kept. The repairs are to move onto the global route,
+before detailed routing, in the next pass of the flow (DR30).
+
+Whole run with the fixes
+------------------------
+
+``make signoff ECO_ROUND=0 RECORD=1`` on commit ``a594aac`` ran the whole sign-off again on the same routed block,
+with the final stage, constraints and power settings fixed. The verdict was ``SIGNOFF OPEN``: 26 checks pass, and
+only ``slack`` and ``electrical`` fail, as listed in ``signoff/pending``. The run wrote runs/signoff.csv.
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1652 s
+   PASS  routing      6 of 6 items passed, 2991 s
+   OPEN  slack        29 of 36 items passed, 1025 s
+   OPEN  electrical   7 of 13 items passed, 1016 s
+   SIGNOFF OPEN ivf_slice (not signed off): 26 passed; open: slack, electrical; not applicable: frozen, antenna,
+   rebuilt, levels, faults, record
+
+Its own checks on the final database and netlist: the floorplan and scan check passes all 21 items, the Vt mix is
+12.8% SLVT of 155,962 cells, all 59 bumps land on straps of their rail, the four-state reset check finds no unknown
+sample in 578 cycles, every chain shifts with no wrong bit, the largest vector latency is 16 cycles, and the clock
+report fails as above (22.8 ps for lane 3's bank 0).
+

@@ -15,42 +15,41 @@ placed picture is `doc/placed.png`.
 ## Targets and results
 
 Nothing here is signed off. The block is routed with no router violation and has a GDS, and `make signoff` has run
-the whole sign-off on it in both modes at SS, TT and FF. The verdict was `SIGNOFF FAIL`: setup at SS, hold by a few
-picoseconds, slew on the test enable nets and five faults of the final stage and the shift constraints, which later
-commits fix (runs/signoff_first.rst). Figures name their run:
+the whole sign-off on it in both modes at SS, TT and FF. In the latest run every check passes but `slack` (setup at
+SS and hold by a few picoseconds) and `electrical` (slew on the clock gates' test enables), which the repair round is
+to fix; that round's detailed route stopped with a router error (runs/signoff_first.rst). Figures name their run:
 
-- run A: `make signoff ECO_ROUND=0` on commit `9bd1526`, the routed block without the repair round (whole run);
-- run B: `signoff run --only power,ir,drc,parasitics,exceptions,sdc,constrained,slack,electrical` on the same routed
-  block with the final stage and constraints of commit `0654d3b` (all passed but `slack` and `electrical`);
-- run C: `signoff run --only lock,design,bench,mutants` and `--only coverage` on commit `359a7c6` (the bench as it
-  stands).
+- run A: `make signoff ECO_ROUND=0` on commit `9bd1526`, the routed block without the repair round, the first whole
+  run (`SIGNOFF FAIL`; five faults of the final stage and the constraints, fixed since);
+- run B: `make signoff ECO_ROUND=0 RECORD=1` on commit `a594aac`, the same routed block with those fixes, the whole
+  run with the own checks after it (`SIGNOFF OPEN`: only listed items fail).
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (runs A, C) | met in RTL simulation |
-| First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (runs A, C) | met in RTL simulation |
-| Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run A's own checks) | met in RTL simulation |
-| Setup at SS, `func` | slack at least 0 | -77.4 ps, 519 endpoints (-10.1 ns in all), mostly lane bank write data | sign-off `slack` (runs A, B) | open: the repair round is the next run |
-| Setup at TT and FF, `func` | slack at least 0 | +114.4 ps and +171.8 ps | sign-off `slack` (run A) | met |
+| Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (run B) | met in RTL simulation |
+| First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (run B) | met in RTL simulation |
+| Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run B's own checks) | met in RTL simulation |
+| Setup at SS, `func` | slack at least 0 | -77.4 ps, 519 endpoints (-10.1 ns in all), mostly lane bank write data | sign-off `slack` (run B) | open: the repair round is the next run |
+| Setup at TT and FF, `func` | slack at least 0 | +114.4 ps and +171.8 ps | sign-off `slack` (run B) | met |
 | Hold, `func` and `shift` | slack at least 0 | -3.9 ps at SS (6 endpoints), -6.5 ps at FF (46), all on `fab_in_data` input registers | sign-off `slack` (run B) | open: the repair round |
 | `shift` setup | slack at least 0 | +745.3 ps at SS once the reset pins are held in shift | sign-off `slack` (run B) | met |
 | Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +23.7 ps at SS | sign-off `slack` (run B) | met, with little margin |
 | Slew | at most 320 ps | 1,047 pins over at SS, worst 624 ps, all clock gate test enables | sign-off `electrical` (run B) | open: the repair round |
-| Routing | no router marker, open or short | 0 | sign-off `routing` (run A) | met |
-| DRC and LVS | no class beyond a stock block's | DRC: 14 `M9.L.1` at the bump pins in run A, none in run B after the final stage's fix; LVS clean | sign-off `drc` (runs A, B), `lvs` (run A) | met |
-| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run A) | met |
-| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | skew 99.7 ps at SS, port registers within 64.5 ps; SRAM lead 22.8 to 63.0 ps | sign-off `clocks`, `scripts/clock_report.tcl` (run A) | open: lane 3 bank 0 at 22.8 ps |
+| Routing | no router marker, open or short | 0 | sign-off `routing` (run B) | met |
+| DRC and LVS | no class beyond a stock block's | DRC: 14 `M9.L.1` at the bump pins in run A, none in run B after the final stage's fix; LVS clean | sign-off `drc` (runs A, B), `lvs` (run B) | met |
+| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run B) | met |
+| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | insertion 387.6 ps and skew 99.7 ps at SS, port skew 30.5 ps; SRAM lead 22.8 to 63.0 ps | sign-off `clocks` (run B), `scripts/clock_report.tcl` (run A's own checks) | open: lane 3 bank 0 at 22.8 ps |
 | Power at TT, workload window | reported | 119.2 mW: 48.7 mW macros, 21.5 mW clock, 1.8 mW leakage | sign-off `power` (run B) | computed |
 | Static IR drop at the workload's power | at most 2.4% per rail (3% at 1.25 times that power) | 1.16% (8.1 mV), fed at the 59 bumps | sign-off `ir` (run B) | met |
-| SLVT share | at most 35% of instances | 12.8% of 155,962 cells after the tree | `scripts/check_vt_mix.tcl` | met after the tree; not rerun on the final database (the floorplan check crashed first, see `signoff/pending`) |
-| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS | `scripts/check_bumps.tcl` | met at the floorplan |
-| Utilization at the floorplan | 53% | 52.6% of the core by synthesized area; 60.5% placed with the tree and repair | own floorplan check, sign-off `placement` (run A) | met |
-| Memory BIST | passes on the final netlist | passes | sign-off `gatesim`, `test=bist` (run A) | met |
-| Size | about 52,000 instances (estimate) | 131,032 synthesized, 155,962 placed with the tree and hold cells | sign-off `size`, `placement` (run A) | recorded, past the plan's estimate (runs/synth_trial.rst) |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off `coverage` (run C) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (run C, runs/mutants.rst) | met; two survivors listed |
-| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run A's own checks) | met |
-| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run A's own checks) | met |
+| SLVT share | at most 35% of instances | 12.8% of 155,962 cells (no fill, decap or tap) | `scripts/check_vt_mix.tcl` (run B's own checks) | met |
+| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS on the final database | `scripts/check_bumps.tcl` (run B's own checks) | met |
+| Utilization at the floorplan | 53% | 52.6% of the core by synthesized area; 60.5% placed with the tree and repair | own floorplan check (21 items pass on the final database), sign-off `placement` (run B) | met |
+| Memory BIST | passes on the final netlist | passes | sign-off `gatesim`, `test=bist` (run B) | met |
+| Size | about 52,000 instances (estimate) | 131,032 synthesized, 155,962 placed with the tree and hold cells | sign-off `size`, `placement` (run B) | recorded, past the plan's estimate (runs/synth_trial.rst) |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off `coverage` (run B) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (run B, runs/mutants.rst) | met; two survivors listed |
+| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run B's own checks) | met |
+| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run B's own checks) | met |
 | Peak power window | all lanes read, all fill banks write, the ranker ranks | 3,700 to 7,800 ns of the workload run | `make power-window` (runs/power_window.rst) | met in RTL simulation |
 
 ## Status
@@ -59,14 +58,15 @@ RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). No RTL change 
 
 Closed: the RTL at full size with all 12 macros, the bench with the cases of both reviews (runs/review_cases.rst),
 coverage and mutants, the floorplan and the bump-registered grid, scan chains stitched by location, placement, the
-clock trees, global and detailed routing with no violation, the GDS, LVS, equivalence and gate-level simulation of the
-final netlist, and the own checks of scan shift, four-state reset and vector latency on it.
+clock trees, global and detailed routing with no violation, the GDS with no DRC marker, LVS, equivalence and
+gate-level simulation of the final netlist, power and IR drop on it, the constraints in both modes, and the own
+checks of floorplan and scan, Vt mix, bumps, scan shift, four-state reset and vector latency on it.
 
-Open, each listed in `signoff/pending`: the repair round on the routed block (`make eco`), which repairs setup, hold and
-the test enable slew and needs another detailed route; the whole sign-off run after it, which also checks the fixes of
-the final stage; the SRAM clock of lane 3's bank 0; the own floorplan check on the final database, which crashed in
-OpenROAD; and the size, 2.5 times the plan's estimate and past the specification's ceiling of 104,000 cells
-(`doc/design_review.rst`, DR20).
+Open, each listed in `signoff/pending`: setup at SS (-77.4 ps), hold at SS and FF (-3.9 and -6.5 ps) and the slew of
+the clock gates' test enables, all left to the repair round, whose detailed route on the routed block stopped with a
+router error (DR30 in `doc/design_review.rst`); the SRAM clock of lane 3's bank 0 (DR29); and the size, 2.5 times
+the plan's estimate and past the specification's ceiling of 104,000 cells (DR20). The next pass of the flow moves
+the repairs onto the global route and places the SRAM clock taps between their tree buffers and macros.
 
 CI (`make ci`) runs the function checks with mutants, the flow through global placement and scan stitching, the early
 sign-off run and the own checks.
