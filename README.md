@@ -29,6 +29,7 @@ to fix; that round's detailed route stopped with a router error (runs/signoff_fi
 | Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (run B) | met in RTL simulation |
 | First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (run B) | met in RTL simulation |
 | Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run B's own checks) | met in RTL simulation |
+| Placed timing at SS, `func` | WNS no worse than -50 ps (about 5% of the period) | +10.7 ps, ideal clocks | `make place`, placement of commit `7798a8e` (runs/cts_hold.rst; +10.5 ps in runs/place.rst before the scan enable trees) | met |
 | Setup at SS, `func` | slack at least 0 | -77.4 ps, 519 endpoints (-10.1 ns in all), mostly lane bank write data | sign-off `slack` (run B) | open: the repair round is the next run |
 | Setup at TT and FF, `func` | slack at least 0 | +114.4 ps and +171.8 ps | sign-off `slack` (run B) | met |
 | Hold, `func` and `shift` | slack at least 0 | -3.9 ps at SS (6 endpoints), -6.5 ps at FF (46), all on `fab_in_data` input registers | sign-off `slack` (run B) | open: the repair round |
@@ -38,8 +39,9 @@ to fix; that round's detailed route stopped with a router error (runs/signoff_fi
 | Routing | no router marker, open or short | 0 | sign-off `routing` (run B) | met |
 | DRC and LVS | no class beyond a stock block's | DRC: 14 `M9.L.1` at the bump pins in run A, none in run B after the final stage's fix; LVS clean | sign-off `drc` (runs A, B), `lvs` (run B) | met |
 | Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run B) | met |
-| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | insertion 387.6 ps and skew 99.7 ps at SS, port skew 30.5 ps; SRAM lead 22.8 to 63.0 ps | sign-off `clocks` (run B), `scripts/clock_report.tcl` (run A's own checks) | open: lane 3 bank 0 at 22.8 ps |
+| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | insertion 387.6 ps and skew 99.7 ps at SS, port skew 30.5 ps; SRAM lead 22.8 to 63.0 ps | sign-off `clocks` (run B), `scripts/clock_report.tcl` (run B's own checks) | open: lane 3 bank 0 at 22.8 ps |
 | Power at TT, workload window | reported | 119.2 mW: 48.7 mW macros, 21.5 mW clock, 1.8 mW leakage | sign-off `power` (run B) | computed |
+| Static IR at the floorplan, 1.25 times the estimated peak | at most 3% per rail | VDD 1.64%, VSS 1.76% | `make ir-floorplan` (runs/ir_floorplan.rst) | met at the floorplan |
 | Static IR drop at the workload's power | at most 2.4% per rail (3% at 1.25 times that power) | 1.16% (8.1 mV), fed at the 59 bumps | sign-off `ir` (run B) | met |
 | SLVT share | at most 35% of instances | 12.8% of 155,962 cells (no fill, decap or tap) | `scripts/check_vt_mix.tcl` (run B's own checks) | met |
 | Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS on the final database | `scripts/check_bumps.tcl` (run B's own checks) | met |
