@@ -92,3 +92,8 @@ min = 666.0
 [[goal]]
 figure = "bench_max_result_latency_cycles"
 max = 24
+
+# Outline at RTL freeze: 53% starting utilization of the frozen netlist, 334.80 x 226.80 um
+[[goal]]
+figure = "die_area_um2"
+max = 76000
