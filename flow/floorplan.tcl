@@ -103,17 +103,73 @@ foreach index {0 1 2} {
 }
 set directory [find_macro fakeram_256x64 "u_list_prefetcher\\.u_directory\\."]
 
-# Share the free width by planned cell count
-# Lane columns hold two lanes each (7,500 cells a lane). The centroid column holds the ranker, residual unit, sorter,
-# prefetcher, BIST and centroid store (13,100). The east strip keeps rows of 14 um for the result port and its taps.
+# Share the free width by synthesized area
+# Each lane column holds a south and a north lane, and the centroid column holds the rest of the logic (ranker,
+# residual unit, sorter, prefetcher, BIST and centroid store). The flat netlist keeps the unit prefix on registers
+# and named wires only, so each unnamed gate takes the unit of the nearest named cell through its nets, in a
+# breadth-first search that skips nets of more than 64 pins (resets, enables). Each column's share then follows the
+# cell area of the units that it holds. The east strip keeps rows of 14 um for the result port and its taps.
+proc unit_of_name {name} {
+    if {[regexp {^g_lane\\?\[([0-3])\\?\]} $name -> lane]} {
+        return $lane
+    }
+    if {[string match _* $name]} {
+        return ""
+    }
+    return rest
+}
+set queue {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set unit [unit_of_name [$inst getName]]
+    if {$unit ne ""} {
+        set unit_of($inst) $unit
+        lappend queue $inst
+    }
+}
+while {[llength $queue]} {
+    set next {}
+    foreach inst $queue {
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+            set pins [$net getITerms]
+            if {[llength $pins] > 64} continue
+            foreach other $pins {
+                set neighbour [$other getInst]
+                if {![info exists unit_of($neighbour)] && ![[$neighbour getMaster] isBlock]} {
+                    set unit_of($neighbour) $unit_of($inst)
+                    lappend next $neighbour
+                }
+            }
+        }
+    }
+    set queue $next
+}
+set unit_area [dict create 0 0.0 1 0.0 2 0.0 3 0.0 rest 0.0]
+foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock]} continue
+    set unit [expr {[info exists unit_of($inst)] ? $unit_of($inst) : "rest"}]
+    dict set unit_area $unit [expr {[dict get $unit_area $unit] + [um [$master getWidth]] * [um [$master getHeight]]}]
+}
+dict for {unit area} $unit_area {
+    puts [format "floorplan: cell area of %s %.1f um2" [expr {$unit eq "rest" ? "the centroid side" : "lane $unit"}] $area]
+}
 set bank_width [um [[$bank_inst(0,0) getMaster] getWidth]]
 set centroid_width [um [[$centroid(0) getMaster] getWidth]]
 set east_strip 16.2
 set free_width [expr {$core_width - 4 * $bank_width - 2 * $centroid_width - $east_strip}]
-set lane_column [snap_up [expr {$free_width * 15000 / 43100.0}]]
-set centroid_column [snap_up [expr {$free_width * 13100 / 43100.0}]]
-if {$lane_column < 30.0 || $centroid_column < 25.0} {
-    error "floorplan: logic columns too narrow (lane $lane_column um, centroid $centroid_column um)"
+set tile_area(0) [expr {[dict get $unit_area 0] + [dict get $unit_area 2]}]
+set tile_area(1) [expr {[dict get $unit_area 1] + [dict get $unit_area 3]}]
+set rest_area [dict get $unit_area rest]
+set logic_area [expr {$tile_area(0) + $tile_area(1) + $rest_area}]
+foreach tile {0 1} {
+    set lane_column($tile) [snap_up [expr {$free_width * $tile_area($tile) / $logic_area}]]
+}
+set centroid_column [snap_up [expr {$free_width * $rest_area / $logic_area}]]
+if {min($lane_column(0), $lane_column(1)) < 30.0 || $centroid_column < 25.0} {
+    error "floorplan: logic columns too narrow (lanes $lane_column(0) and $lane_column(1) um, centroid $centroid_column um)"
 }
 
 # Place the lane tiles, south row lanes 0 and 1, north row lanes 2 and 3
@@ -121,10 +177,10 @@ if {$lane_column < 30.0 || $centroid_column < 25.0} {
 set south_y $core_y0
 set north_y [expr {$core_y1 - $macro_top_gap - $macro_height}]
 set x $core_x0
-foreach {south_lane north_lane} {0 2 1 3} {
+foreach {south_lane north_lane} {0 2 1 3} tile {0 1} {
     place_macro -macro_name [$bank_inst($south_lane,0) getName] -location [list $x $south_y] -orientation MY
     place_macro -macro_name [$bank_inst($north_lane,0) getName] -location [list $x $north_y] -orientation MY
-    set x [snap_up [expr {$x + $bank_width + $lane_column}]]
+    set x [snap_up [expr {$x + $bank_width + $lane_column($tile)}]]
     place_macro -macro_name [$bank_inst($south_lane,1) getName] -location [list $x $south_y] -orientation R0
     place_macro -macro_name [$bank_inst($north_lane,1) getName] -location [list $x $north_y] -orientation R0
     set x [snap_up [expr {$x + $bank_width}]]
@@ -229,7 +285,8 @@ set lines [list \
     [format "die         %.2f x %.2f um" $die_x1 $die_y1] \
     [format "core        %.2f x %.2f um at (%.2f, %.2f), aspect %.3f" $core_width $core_height $core_x0 $core_y0 [expr {$core_width / $core_height}]] \
     [format "band        %.2f um between the macro rows" $band] \
-    [format "columns     lane %.3f um, centroid %.3f um, east strip %.2f um" $lane_column $centroid_column $east_strip] \
+    [format "columns     lanes %.3f and %.3f um, centroid %.3f um, east strip %.2f um" $lane_column(0) $lane_column(1) \
+        $centroid_column $east_strip] \
     [format "cells       %.1f um2, taps %.1f um2, macros %.1f um2" $cell_area $tap_area $macro_area] \
     [format "utilization %.3f (cells and macros), %.3f with taps" \
         [expr {($cell_area + $macro_area) / ($core_width * $core_height)}] \

@@ -27,7 +27,10 @@ add_pdn_stripe -grid core -layer M1 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 
 # Add M5 to M7 straps
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 2.7 -offset 0.3
+# M5 keeps the kit's 5.4 um pitch over the logic. Every M5 strap takes a V2 to V4 stack at each rail crossing, which
+# blocks M3 and M4 tracks, and at 2.7 um those stacks drove the detailed router's memory and its first-pass
+# violations. The banks keep a dense grid of their own below.
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
