@@ -37,7 +37,10 @@ foreach corner {SS FF} {
 }
 set setup_failing [expr {[sta::worst_slack -max] < 0}]
 set hold_failing [expr {[sta::worst_slack -min] < 0}]
+# Count slew and capacitance misses with the test enables free, as sign-off counts them
+unset_case_analysis [get_ports {scan_en test_mode}]
 set electrical [expr {[sta::max_slew_violation_count] + [sta::max_capacitance_violation_count]}]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violation_count min] hold endpoints fail,\
     $electrical slew and capacitance limits are broken"
 
@@ -55,7 +58,7 @@ remove_fillers
 set before [net_pins $block]
 set locked {}
 foreach inst [$block getInsts] {
-    dict set locked [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus]]
+    dict set locked [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 global_route -start_incremental
 
@@ -116,21 +119,103 @@ check_placement -verbose
 
 # Take up the wires of every net whose pins changed
 set after [net_pins $block]
-set changed 0
+set changed_nets {}
 dict for {name pins} $after {
     if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    set wire [[$block findNet $name] getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-    }
-    incr changed
+    lappend changed_nets $name
 }
-puts "eco: $changed nets changed"
+puts "eco: [llength $changed_nets] nets changed"
+
+# Take up the wires of the changed cells' neighbours too
+# The incremental route computes pin access again only for changed cells. An unchanged flop beside a new buffer kept
+# access points that the buffer's pins now block, and the route stopped with DRT-1231 on its scan enable pin.
+# Every cell whose row neighbour within 1 um is new, resized or moved has its nets routed again.
+set row_height [[lindex [$block getRows] 0] getSite]
+set row_height [$row_height getHeight]
+set reach [expr {1 * [$block getDbUnitsPerMicron]}]
+set by_row [dict create]
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    dict lappend by_row [expr {[$box yMin] / $row_height}] [list $inst [$box xMin] [$box xMax]]
+}
+set neighbours {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $locked $name] && [lindex [dict get $locked $name] 0] eq [[$inst getMaster] getName] \
+        && [lindex [dict get $locked $name] 2] eq [$inst getLocation]} continue
+    if {[[$inst getMaster] isBlock]} continue
+    set box [$inst getBBox]
+    foreach other [dict get $by_row [expr {[$box yMin] / $row_height}]] {
+        lassign $other neighbour x0 x1
+        if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $neighbour ne $inst} {
+            dict set neighbours [$neighbour getName] $neighbour
+        }
+    }
+}
+set nets [dict create]
+foreach name $changed_nets {
+    dict set nets $name [$block findNet $name]
+}
+dict for {name inst} $neighbours {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+            dict set nets [$net getName] $net
+        }
+    }
+}
+proc destroy_wires {nets} {
+    set count 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+puts "eco: [dict size $neighbours] neighbour cells, wires of [destroy_wires $nets] nets taken up"
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
 
 # Route the changes on 8 threads, as in the first routing
+# A pin left without an access point stops the router (DRT-1231). Its cell's nets are then taken up as well and the
+# route runs again, up to three times. A round that still fails writes its database and the router's lines apart and
+# stops, so the routed database stays as it was.
 set_thread_count 8
-detailed_route -output_drc $reports/eco_drc.rpt -verbose 1
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    if {!$failed} break
+    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
+    puts "eco: detailed route attempt $attempt stopped: $message"
+    if {$attempt == 3 || ![llength $pins]} {
+        write_db $build_dir/5_3_eco_failed.odb
+        set record [open $reports/eco_failure.rpt w]
+        puts $record "detailed route stopped after $attempt attempts: $message"
+        foreach {match pin} $pins {
+            puts $record "no access point: $pin"
+        }
+        close $record
+        error "eco: detailed route failed ($message); see $reports/eco_failure.rpt and $build_dir/5_3_eco_failed.odb"
+    }
+    set nets [dict create]
+    foreach {match pin} $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: cell of $pin not found"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    puts "eco: wires of [destroy_wires $nets] more nets taken up"
+}
 set_thread_count $threads
 puts "eco: routed after [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
 if {![design_is_routed -verbose]} {

@@ -64,22 +64,30 @@ global_route -congestion_iterations 50 -congestion_report_file $reports/congesti
 set route_log [utl::teeStringEnd]
 puts "global_route: routed after [expr {[clock seconds] - $start}] s"
 
-# Read the overflow from the final congestion table
-set overflow ""
-set table ""
-set in_table 0
-foreach line [split $route_log \n] {
-    if {[string match "*Final congestion report*" $line]} {
-        set in_table 1
+# Read the overflow from a route's final congestion table
+proc route_overflow {route_log} {
+    set in_table 0
+    set table ""
+    foreach line [split $route_log \n] {
+        if {[string match "*Final congestion report*" $line]} {
+            set in_table 1
+            set table ""
+        }
+        if {$in_table} {
+            append table $line \n
+            if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} {
+                set in_table 0
+                set last [list $overflow $table]
+            }
+        }
     }
-    if {$in_table} {
-        append table $line \n
-        if {[regexp {^Total\s.*\s(\d+)\s*$} $line -> overflow]} break
+    if {![info exists last]} {
+        error "global_route: no total overflow in the router's final congestion report"
     }
+    return $last
 }
-if {$overflow eq ""} {
-    error "global_route: no total overflow in the router's final congestion report"
-}
+lassign [route_overflow $route_log] overflow table
+puts "global_route: overflow $overflow after the first route"
 
 # Repair antennas
 # The kit's LEFs state no antenna rule and no diode cell, so this finds nothing on ASAP7. A separate check_antennas
@@ -87,8 +95,64 @@ if {$overflow eq ""} {
 repair_antennas -iterations 5
 check_placement -verbose
 
+# Report timing on the global routes before repair
+estimate_parasitics -global_routing
+proc report_slack {stage} {
+    foreach corner {SS FF} {
+        puts [format "global_route: %s, %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $stage \
+            $corner [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+            [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
+    }
+    puts [format "global_route: %s, %d slew and %d capacitance violations" $stage \
+        [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+report_slack "before repair"
+set cells_before [llength [$block getInsts]]
+
+# Legalize the repair's cells and route their nets again
+# The incremental route prints no congestion table. Without -allow_congestion it stops on overflow, and it writes
+# the congestion report only when gcells overflow, so each line of that report counts as overflow here.
+proc reroute_changes {stage} {
+    set report $::reports/congestion_$stage.rpt
+    file delete $report
+    global_route -start_incremental
+    detailed_placement
+    global_route -end_incremental -congestion_report_file $report
+    set overflow 0
+    if {[file exists $report]} {
+        set file [open $report]
+        set overflow [llength [lsearch -all -inline -not [split [read $file] \n] {}]]
+        close $file
+    }
+    puts "global_route: $overflow congestion report lines after $stage"
+    return $overflow
+}
+
+# Repair only a route without overflow
+if {$overflow == 0} {
+    # Repair slew, capacitance and fanout on the global routes
+    # The clock gate copies of the tree share their gate's test enable, and the scan enable and test enable nets are
+    # constant under the SDC's case analysis, which repair_design skips. The analysis is lifted for this repair, as at
+    # placement and after the tree, so no test enable pin reaches detailed routing over the slew limit.
+    unset_case_analysis [get_ports {scan_en test_mode}]
+    repair_design
+    set_case_analysis 0 [get_ports {scan_en test_mode}]
+    set overflow [reroute_changes repair_design]
+
+    # Repair setup and hold on the global routes
+    # Setup keeps 15 ps at SS, which covers the 5 ps by which global routes read better than the extracted wires on the
+    # worst path of the first routed block and the legalization of the repair's cells. Hold keeps 8 ps at FF, which
+    # covers the 4 to 6 ps by which hold reads worse with the block inside its top.
+    estimate_parasitics -global_routing
+    repair_timing -setup -setup_margin 15 -repair_tns 100
+    repair_timing -hold -hold_margin 8
+    set overflow [reroute_changes repair_timing]
+    puts "global_route: repair added [expr {[llength [$block getInsts]] - $cells_before}] cells"
+}
+
 # Report the routed estimate
 estimate_parasitics -global_routing
+report_slack "after repair"
 utl::teeFileBegin $reports/global_route.rpt
 puts -nonewline $table
 puts "total overflow: $overflow"
