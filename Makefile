@@ -47,7 +47,7 @@ endef
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff own-checks all synth floorplan scan pdn ir-floorplan global-place stitch repair place picture routed-picture trial-synth clean FORCE \
-	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window
+	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window ir-report
 
 all: final views
 
@@ -309,6 +309,23 @@ own-checks: $(FINAL_DB) $(FINAL_NETLIST)
 	tb/run_power_window.sh || status=1; \
 	CHECK_ODB=$(FINAL_DB) $(OPENROAD) -log $(LOGS)/clock_report.log scripts/clock_report.tcl || status=1; \
 	exit $$status
+
+# IR report figures and drop map from a whole sign-off run and the final database
+# SIGNOFF_RUN names the run in the report, for example SIGNOFF_RUN="run C, commit 1234abc".
+SIGNOFF_DIR ?= build/signoff/full
+SIGNOFF_RUN ?=
+IR_REPORT_INPUTS := $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/ir/VDD.voltage.csv $(SIGNOFF_DIR)/ir/VSS.voltage.csv \
+	$(SIGNOFF_DIR)/ir/VDD.log $(SIGNOFF_DIR)/power/instances.tsv signoff/$(DESIGN).power.toml
+
+$(REPORTS)/grid_layers.txt: $(FINAL_DB) scripts/grid_layers.tcl
+	@echo "== power grid by layer"
+	CHECK_ODB=$(FINAL_DB) GRID_LAYERS=$@ $(OPENROAD) -log $(LOGS)/grid_layers.log scripts/grid_layers.tcl
+
+ir-report: $(REPORTS)/grid_layers.txt $(IR_REPORT_INPUTS) scripts/ir_report.py scripts/bumps.py scripts/power_config.py
+	@if [ -z "$(SIGNOFF_RUN)" ]; then echo "ir-report: set SIGNOFF_RUN to the run and commit of $(SIGNOFF_DIR)"; exit 1; fi
+	@echo "== IR report figures from $(SIGNOFF_DIR)"
+	$(PYTHON_EXE) scripts/ir_report.py --signoff $(SIGNOFF_DIR) --grid $(REPORTS)/grid_layers.txt \
+	    --power-config signoff/$(DESIGN).power.toml --run "$(SIGNOFF_RUN)" --include doc/ir_figures.inc --png doc/ir_drop.png
 
 # Continuous integration
 # The function checks, then the flow through scan stitching after global placement, the early sign-off run and the
