@@ -19,3 +19,6 @@ These documents describe ``ivf_slice``, the inverted-file probe-and-scan engine 
      - The units, the SRAM and clock wrappers, and every signal between units
    * - `Design review <design_review.rst>`_
      - Each review finding with its failing case, severity, fix and the run that covers it
+   * - `IR drop report <ir_report.rst>`_
+     - Peak power window and power by group, static drop of each rail with its map, the grid by layer and the
+       share of the accelerator's budget, regenerated from the last whole sign-off run
