@@ -47,7 +47,7 @@ endef
 SIGNOFF_JOBS ?= 8
 
 .PHONY: signoff own-checks all synth floorplan scan pdn ir-floorplan global-place stitch repair place picture routed-picture trial-synth clean FORCE \
-	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window ir-report
+	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window ir-report integration-figures
 
 all: final views
 
@@ -326,6 +326,14 @@ ir-report: $(REPORTS)/grid_layers.txt $(IR_REPORT_INPUTS) scripts/ir_report.py s
 	@echo "== IR report figures from $(SIGNOFF_DIR)"
 	$(PYTHON_EXE) scripts/ir_report.py --signoff $(SIGNOFF_DIR) --grid $(REPORTS)/grid_layers.txt \
 	    --power-config signoff/$(DESIGN).power.toml --run "$(SIGNOFF_RUN)" --include doc/ir_figures.inc --png doc/ir_drop.png
+
+# Integration note figures from a whole sign-off run and the scan chain list
+integration-figures: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/drc/violations.txt $(REPORTS)/scan_chains.txt \
+    scripts/integration_figures.py scripts/bumps.py
+	@if [ -z "$(SIGNOFF_RUN)" ]; then echo "integration-figures: set SIGNOFF_RUN to the run and commit of $(SIGNOFF_DIR)"; exit 1; fi
+	@echo "== integration note figures from $(SIGNOFF_DIR)"
+	$(PYTHON_EXE) scripts/integration_figures.py --signoff $(SIGNOFF_DIR) --chains $(REPORTS)/scan_chains.txt \
+	    --run "$(SIGNOFF_RUN)" --include doc/integration_figures.inc
 
 # Continuous integration
 # The function checks, then the flow through scan stitching after global placement, the early sign-off run and the
