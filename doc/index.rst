@@ -22,3 +22,6 @@ These documents describe ``ivf_slice``, the inverted-file probe-and-scan engine 
    * - `IR drop report <ir_report.rst>`_
      - Peak power window and power by group, static drop of each rail with its map, the grid by layer and the
        share of the accelerator's budget, regenerated from the last whole sign-off run
+   * - `Integration notes <integration.rst>`_
+     - Views and pins, clock insertion and the meaning of the port budgets, resets, scan chains and test pins, the
+       fabric latency behind the throughput, the supply bumps and the DRC classes of a stock block
