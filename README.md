@@ -104,6 +104,8 @@ checks.
 | `make routed-picture` | the signal layers of the final GDS as a picture |
 | `make signoff` | the whole sign-off run on the final database and GDS, then the own checks (`make own-checks`); `ECO_ROUND=0` leaves the repair round out, `RECORD=1` renews `runs/signoff.csv` |
 | `make power-window` | the peak window of the workload run, which the sign-off power settings name |
+| `make ir-report SIGNOFF_RUN="..."` | the IR report's figures and drop map (`doc/ir_figures.inc`, `doc/ir_drop.png`) from the last whole sign-off run and the final database |
+| `make integration-figures SIGNOFF_RUN="..."` | the integration notes' figures (`doc/integration_figures.inc`) from the same run |
 
 Every stage writes a database checkpoint under `build/ivf_slice/` and reruns only when the content of its inputs
 changes. `THREADS` (default 4) pins the thread count, so runs repeat exactly. Detailed routing runs on 8 threads
@@ -120,4 +122,6 @@ specification's figure less the Liberty power that sign-off's power run gives th
 - `doc/interface.rst`: ports, formats, registers, resets, and the outcome where requests meet
 - `doc/units.rst`: the units and the signals between them
 - `doc/design_review.rst`: the review findings with their fixes and covering runs
+- `doc/ir_report.rst`: the peak power window, power by group, static drop of each rail with its map, and the grid
+- `doc/integration.rst`: views, pins, clocks and port budgets, resets, scan, supply and DRC for the top-level owner
 - `runs/`: the table of runs and a record of each run that decided something
