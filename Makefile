@@ -152,16 +152,14 @@ GROUTE_INPUTS := flow/global_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 DROUTE_INPUTS := flow/detail_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 ECO_INPUTS := flow/eco.tcl $(OPENROAD_SETUP) constraints/func.sdc
 FINAL_INPUTS := flow/final.tcl $(OPENROAD_SETUP) constraints/func.sdc
-VIEWS_INPUTS := flow/views.tcl constraints/func.sdc
 
-.PHONY: cts route eco final gds views
+.PHONY: cts route eco final gds views update-views
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_2_route.odb
 eco: $(BUILD_DIR)/5_3_eco.odb
 final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
 gds: $(BUILD_DIR)/6_final.gds
-views: $(BUILD_DIR)/ivf_slice.lef $(BUILD_DIR)/ivf_slice_SS.lib $(BUILD_DIR)/ivf_slice_FF.lib
 
 # Clock tree
 $(BUILD_DIR)/4_cts.sha256: $(BUILD_DIR)/3_4_place.odb $(CTS_INPUTS) FORCE
@@ -232,12 +230,47 @@ $(REPORTS)/routed.png: $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.def flow/ro
 	$(PYTHON_EXE) flow/routed_picture.py $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/6_final.def $@ > $(LOGS)/routed_picture.log 2>&1
 	@grep '^routed_picture' $(LOGS)/routed_picture.log
 
+# Hand-off views
+HANDOFF := $(BUILD_DIR)/handoff
+VIEWS_INPUTS := flow/views.tcl constraints/func.sdc
+VIEW_FILES := ivf_slice.lef ivf_slice_SS.lib ivf_slice_FF.lib ivf_slice_TT.lib
+
+views: $(addprefix $(HANDOFF)/,$(VIEW_FILES) ivf_slice.gds ivf_slice.v ivf_slice.spef ivf_slice_func.sdc \
+    ivf_slice_shift.sdc)
+
 # Timing models, one corner a session, and the abstract from the SS session
-$(BUILD_DIR)/ivf_slice_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_%.spef $(VIEWS_INPUTS)
+$(HANDOFF)/ivf_slice_%.lib: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final_SS.spef $(BUILD_DIR)/6_final_FF.spef \
+    $(VIEWS_INPUTS)
+	@mkdir -p $(LOGS)
 	@echo "== timing model, $*"
 	CORNER=$* $(OPENROAD) -log $(LOGS)/views_$*.log flow/views.tcl
+	@grep '^views:' $(LOGS)/views_$*.log
 
-$(BUILD_DIR)/ivf_slice.lef: $(BUILD_DIR)/ivf_slice_SS.lib
+$(HANDOFF)/ivf_slice.lef: $(HANDOFF)/ivf_slice_SS.lib
+
+# Copy the layout, netlist, extraction and mode constraints as they are
+# The final stage writes one extraction under both corner names, so the SS copy serves every corner.
+$(HANDOFF)/ivf_slice.gds: $(BUILD_DIR)/6_final.gds
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/ivf_slice.v: $(BUILD_DIR)/6_final.v
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/ivf_slice.spef: $(BUILD_DIR)/6_final_SS.spef
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+$(HANDOFF)/ivf_slice_%.sdc: constraints/%.sdc
+	@mkdir -p $(dir $@)
+	cp $< $@
+
+# Take the built abstract and models into views/ and renew the pin map, for a commit after the block changed
+update-views: views
+	@mkdir -p views
+	cp $(addprefix $(HANDOFF)/,$(VIEW_FILES)) views/
+	python3 scripts/pin_map.py --lef $(HANDOFF)/ivf_slice.lef --sdc $(BUILD_DIR)/6_final.sdc --write doc/pin_map.rst
 
 # Trial synthesis at 3, 4 and 5 lanes
 trial-synth: build/trial/3/1_synth.v build/trial/4/1_synth.v build/trial/5/1_synth.v
@@ -299,9 +332,12 @@ signoff: $(FINAL_DB) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v views
 	tail -1 $(LOGS)/signoff.log; \
 	exit $$status
 
-own-checks: $(FINAL_DB) $(FINAL_NETLIST)
-	@echo "== own checks on the final database and netlist"
+own-checks: $(FINAL_DB) $(FINAL_NETLIST) views
+	@echo "== own checks on the final database, netlist and views"
 	status=0; \
+	python3 scripts/pin_map.py --lef $(HANDOFF)/ivf_slice.lef --sdc $(BUILD_DIR)/6_final.sdc --check doc/pin_map.rst \
+	    || status=1; \
+	$(OPENROAD) -log $(LOGS)/check_timing_model.log scripts/check_timing_model.tcl || status=1; \
 	$(MAKE) checks CHECK_DB=$(FINAL_DB) || status=1; \
 	scripts/reset_xcheck.sh $(FINAL_NETLIST) || status=1; \
 	scripts/scan_shift.sh $(FINAL_NETLIST) $(REPORTS)/scan_chains.txt || status=1; \

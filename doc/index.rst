@@ -17,5 +17,7 @@ These documents describe ``ivf_slice``, the inverted-file probe-and-scan engine 
        throughput seen at the ports
    * - `Units <units.rst>`_
      - The units, the SRAM and clock wrappers, and every signal between units
+   * - `Integration notes <integration.rst>`_
+     - The hand-off views, the abstract and its pin map, and the timing models
    * - `Design review <design_review.rst>`_
      - Each review finding with its failing case, severity, fix and the run that covers it

@@ -100,7 +100,9 @@ checks.
 | `make scan-shift` | scan shift through every chain of the placed netlist |
 | `make checks` | own floorplan, scan, bump and Vt checks on a database |
 | `make cts`, `make route`, `make eco`, `make final` | clock tree, routing, repair round, final database, netlist, SDC and SPEF |
-| `make gds`, `make views` | `build/ivf_slice/6_final.gds`; `ivf_slice.lef` and `ivf_slice_SS.lib`, `ivf_slice_FF.lib` |
+| `make gds` | `build/ivf_slice/6_final.gds` |
+| `make views` | the hand-off views in `build/ivf_slice/handoff/`: GDS, abstract, SS, FF and TT timing models, netlist, SPEF and the SDC of each mode (`doc/integration.rst`) |
+| `make update-views` | copies the built abstract and models into `views/` and writes `doc/pin_map.rst` again |
 | `make routed-picture` | the signal layers of the final GDS as a picture |
 | `make signoff` | the whole sign-off run on the final database and GDS, then the own checks (`make own-checks`); `ECO_ROUND=0` leaves the repair round out, `RECORD=1` renews `runs/signoff.csv` |
 | `make power-window` | the peak window of the workload run, which the sign-off power settings name |
@@ -119,5 +121,6 @@ specification's figure less the Liberty power that sign-off's power run gives th
 - `doc/specification.rst`: the design, pipeline, latency and throughput derivations, clocking, floorplan and grid
 - `doc/interface.rst`: ports, formats, registers, resets, and the outcome where requests meet
 - `doc/units.rst`: the units and the signals between them
+- `doc/integration.rst`: the hand-off views, the abstract, the timing models and the pin map
 - `doc/design_review.rst`: the review findings with their fixes and covering runs
 - `runs/`: the table of runs and a record of each run that decided something
