@@ -81,7 +81,10 @@ on the final database with the final SPEF, read under the same constraints and w
 model writer does. It fails when an input lacks setup or hold, or an output lacks clock-to-output, while the database
 times that port. For each interface (``fab_*``, ``res_*``, ``cfg_*``, ``scan_*``) it then compares the inputs with
 the largest and smallest setup and hold values and the outputs with the largest and smallest clock-to-output of the
-model, rise and fall, with the worst path of the database.
+model, rise and fall, with the worst path of the database. Setup and hold must agree within 1 ps, and
+clock-to-output at the specification's 10 fF load within 20 ps. The output table is built from the output driver's
+Liberty table with a lumped load, and on the final database of run B it read 12 to 16 ps above the database at SS and
+about 7 ps above it at FF, while setup and hold agreed to 0.01 ps.
 
 Pin map
 -------
