@@ -100,3 +100,62 @@ reason = "test_mode is 0 in functional mode, as the interface requires; the rese
 module = "candidate_buffer"
 text = ["if (push && spare_count == 2'd2) begin"]
 reason = "a lane starts a vector only with a free candidate place, so no candidate finishes while the output register and both spares are full"
+
+# Hand-off views built by make views, committed by make update-views
+[[rebuilt]]
+committed = "views/ivf_slice.lef"
+built = "build/ivf_slice/handoff/ivf_slice.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built = "build/ivf_slice/handoff/*.lib"
+
+# Faults of the own checks
+# Each build step damages the copy's final database or built views in place, so the command reads the same path on a
+# clean copy and on a damaged one.
+[[fault]]
+name = "pin_off_side"
+build = "FAULT=pin_west FAULT_IN=build/ivf_slice/6_final.odb FAULT_OUT=build/faults/6_final.odb openroad -exit -no_init tests/faults/damage_floorplan.tcl && mv build/faults/6_final.odb build/ivf_slice/6_final.odb"
+command = "CHECK_ODB=build/ivf_slice/6_final.odb CHECKS=pins openroad -exit -no_init scripts/check_floorplan.tcl"
+says = "check_floorplan: FAIL pin sides"
+needs = ["build/ivf_slice/6_final.odb"]
+release = true
+
+[[fault]]
+name = "slvt_over_limit"
+build = "FAULT_IN=build/ivf_slice/6_final.odb FAULT_OUT=build/faults/6_final.odb openroad -exit -no_init tests/faults/damage_vt_mix.tcl && mv build/faults/6_final.odb build/ivf_slice/6_final.odb"
+command = "CHECK_ODB=build/ivf_slice/6_final.odb openroad -exit -no_init scripts/check_vt_mix.tcl"
+says = "check_vt_mix: FAIL without fill, decap and tap"
+needs = ["build/ivf_slice/6_final.odb"]
+release = true
+
+[[fault]]
+name = "vss_bumps_unlanded"
+build = "FAULT=no_m9_vss FAULT_IN=build/ivf_slice/6_final.odb FAULT_OUT=build/faults/6_final.odb openroad -exit -no_init tests/faults/damage_floorplan.tcl && mv build/faults/6_final.odb build/ivf_slice/6_final.odb"
+command = "CHECK_ODB=build/ivf_slice/6_final.odb openroad -exit -no_init scripts/check_bumps.tcl"
+says = "check_bumps: FAIL VSS bump"
+needs = ["build/ivf_slice/6_final.odb"]
+release = true
+
+[[fault]]
+name = "sram_clock_open"
+build = "FAULT=macro_clock_open FAULT_IN=build/ivf_slice/6_final.odb FAULT_OUT=build/faults/6_final.odb openroad -exit -no_init tests/faults/damage_floorplan.tcl && mv build/faults/6_final.odb build/ivf_slice/6_final.odb"
+command = "CHECK_ODB=build/ivf_slice/6_final.odb openroad -exit -no_init scripts/clock_report.tcl"
+says = "no clk_core arrival at its clock pin"
+needs = ["build/ivf_slice/6_final.odb", "build/ivf_slice/6_final_SS.spef", "build/ivf_slice/6_final_FF.spef"]
+release = true
+
+[[fault]]
+name = "pin_moved"
+build = "python3 tests/faults/damage_views.py moved_pin"
+command = "python3 scripts/pin_map.py --lef build/ivf_slice/handoff/ivf_slice.lef --sdc build/ivf_slice/6_final.sdc --check doc/pin_map.rst"
+says = "pin_map: FAIL"
+release = true
+
+[[fault]]
+name = "setup_arc_edited"
+build = "python3 tests/faults/damage_views.py edited_arc"
+command = "openroad -exit -no_init scripts/check_timing_model.tcl"
+says = "check_timing_model: FAIL"
+needs = ["build/ivf_slice/6_final.odb", "build/ivf_slice/6_final_SS.spef", "build/ivf_slice/6_final_FF.spef"]
+release = true

@@ -231,6 +231,10 @@ switch -- $fault {
             [out_pin 1] connect [qn $flop]
         }
     }
+    macro_clock_open {
+        # Take lane 0 bank 0 off its clock
+        [[bank 0 0] findITerm clk] connect [odb::dbNet_create $block fault_open_clock]
+    }
     default {
         error "damage_floorplan: unknown fault $fault"
     }
