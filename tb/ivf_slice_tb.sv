@@ -1639,6 +1639,75 @@ module ivf_slice_tb;
     final_checks();
   endtask
 
+  // BIST_FAIL bit of a macro named lane1_bank0, centroid2 or directory, or -1
+  function automatic int bist_fail_bit(string name);
+    for (int m = 0; m < 3; m++) begin
+      if (name == $sformatf("centroid%0d", m)) return m;
+    end
+    if (name == "directory") return 3;
+    for (int b = 0; b < 2 * LANES; b++) begin
+      if (name == $sformatf("lane%0d_bank%0d", b / 2, b % 2)) return 4 + b;
+    end
+    return -1;
+  endfunction
+
+  task automatic test_bist_fault();
+    string macro;
+    int fail_bit;
+    int ram;
+    int word;
+    int bit_index;
+    int value;
+    string what;
+
+    // read the fault
+    if (!$value$plusargs("macro=%s", macro)) fail("no +macro=NAME given");
+    fail_bit = bist_fail_bit(macro);
+    if (fail_bit < 0) fail({"no macro named ", macro});
+    if (!$value$plusargs("word=%d", word) || !$value$plusargs("bit=%d", bit_index)
+        || !$value$plusargs("stuck=%d", value)) begin
+      fail("the fault needs +word=N, +bit=N and +stuck=0 or 1");
+    end
+
+    // identify the macros from a query's writes
+    trace_enable = 1'b1;
+    identify = 1'b1;
+    start(100);
+    cfg_write_register(REG_NPROBE, 32'd4);
+    current_nprobe = 4;
+    run_engine();
+    send_query(0);
+    wait_results(20000);
+    trace_enable = 1'b0;
+    identify = 1'b0;
+    identify_macros();
+    cfg_write_register(REG_CTRL, 32'h0);
+    wait_idle();
+    ram = fail_bit < 3 ? ram_of_centroid[fail_bit] : fail_bit == 3 ? directory_ram : ram_of_bank[fail_bit - 4];
+    if (word < 0 || word > 255 || bit_index < 0 || bit_index >= ram_width[ram] || value < 0 || value > 1) begin
+      fail($sformatf("word %0d bit %0d stuck at %0d lies outside %s (256 x %0d)", word, bit_index, value, macro,
+                     ram_width[ram]));
+    end
+
+    // pass without the fault
+    run_bist(32'h0, "no fault");
+
+    // plant the stuck bit and expect exactly its macro
+    what = $sformatf("%s word %0d bit %0d stuck at %0d", macro, word, bit_index, value);
+    note($sformatf("planting %s in %s", what, ram_path[ram]));
+    stuck_ram = ram;
+    stuck_address = word;
+    stuck_bit = bit_index;
+    stuck_value = 1'(value);
+    run_bist(32'h1 << fail_bit, what);
+    note($sformatf("BIST_FAIL 0x%03h names %s alone", 32'h1 << fail_bit, macro));
+
+    // pass again once the fault is removed
+    stuck_ram = -1;
+    run_bist(32'h0, "fault removed");
+    expect_register(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR at the end");
+  endtask
+
   // Case loading and the run
 
   task automatic load_case(string name);
@@ -1707,7 +1776,8 @@ module ivf_slice_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
-    load_case(test);
+    // The fault runs share the case of the bist run.
+    load_case(test == "bist_fault" ? "bist" : test);
     case (test)
       "workload": test_workload();
       "latency": test_latency();
@@ -1720,6 +1790,7 @@ module ivf_slice_tb;
       "cfg_reset": test_cfg_reset();
       "protocol": test_protocol();
       "bist": test_bist();
+      "bist_fault": test_bist_fault();
       default: fail({"unknown test ", test});
     endcase
     if (vector_latency_max >= 0) begin
