@@ -1700,7 +1700,7 @@ module ivf_slice_tb;
     stuck_bit = bit_index;
     stuck_value = 1'(value);
     run_bist(32'h1 << fail_bit, what);
-    note($sformatf("BIST_FAIL 0x%03h names %s alone", 32'h1 << fail_bit, macro));
+    if (!failed) note($sformatf("BIST_FAIL 0x%03h names %s alone", 32'h1 << fail_bit, macro));
 
     // pass again once the fault is removed
     stuck_ram = -1;
