@@ -35,6 +35,30 @@ model = ["tb/models/fakeram_256x128.sv"]
 name = "fakeram_256x64"
 model = ["tb/models/fakeram_256x64.sv"]
 
+# BIST fault runs, one stuck bit in each of the 12 macros
+# They form an extra bench, because the design's own bench has room for one more run only. Coverage and mutants
+# start an extra bench on RTL, and bench and gatesim do not. They are kept off the netlists on cost: gatesim would
+# start each of them eight times at about 18 s a start (12 us of simulation at the 0.67 us/s that the bist run
+# reaches on the final netlist). The netlists use the same behavioural macro models, and there the bist run finds
+# stuck bits in four macros and a coupling fault in a fifth.
+[[extra_bench]]
+top = "ivf_slice_tb"
+files = ["tb/ivf_tb_pkg.sv", "tb/models/fakeram7_256x256.sv", "tb/models/fakeram_256x128.sv", "tb/models/fakeram_256x64.sv", "tb/ivf_slice_tb.sv"]
+plusargs = [
+    "+test=bist_fault +macro=centroid0 +word=0 +bit=0 +stuck=1",
+    "+test=bist_fault +macro=centroid1 +word=128 +bit=255 +stuck=0",
+    "+test=bist_fault +macro=centroid2 +word=255 +bit=131 +stuck=1",
+    "+test=bist_fault +macro=directory +word=200 +bit=63 +stuck=0",
+    "+test=bist_fault +macro=lane0_bank0 +word=3 +bit=5 +stuck=0",
+    "+test=bist_fault +macro=lane0_bank1 +word=255 +bit=127 +stuck=1",
+    "+test=bist_fault +macro=lane1_bank0 +word=64 +bit=64 +stuck=1",
+    "+test=bist_fault +macro=lane1_bank1 +word=1 +bit=100 +stuck=0",
+    "+test=bist_fault +macro=lane2_bank0 +word=170 +bit=33 +stuck=0",
+    "+test=bist_fault +macro=lane2_bank1 +word=37 +bit=77 +stuck=1",
+    "+test=bist_fault +macro=lane3_bank0 +word=254 +bit=0 +stuck=1",
+    "+test=bist_fault +macro=lane3_bank1 +word=85 +bit=126 +stuck=0",
+]
+
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
