@@ -822,6 +822,12 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
    * - ``bist``
      - A pass, then stuck bits that the macro model injects in four macros, and a coupling fault that only the last
        read of March C- finds
+   * - ``bist_fault``
+     - One bit stuck in the macro that ``+macro`` names (``centroid0`` to ``centroid2``, ``directory``,
+       ``lane0_bank0`` to ``lane3_bank1``), at the word, bit and value given by ``+word``, ``+bit`` and ``+stuck``.
+       BIST must pass before the fault is planted and after it is removed, and ``BIST_FAIL`` must hold exactly the
+       bit of that macro. signoff/ivf_slice.toml lists one such run for each of the 12 macros as an extra bench,
+       which runs on RTL only.
 
 ``result_latency_cycles`` is the largest result latency over every query of the run, and only the ``workload`` and
 ``latency`` runs print it. The latency monitor (tb/run_latency.sh) runs the same two runs with the monitor bound to the
