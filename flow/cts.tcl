@@ -80,7 +80,6 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: added $clones clock gate copies"
-detailed_placement
 
 # Take the SRAM clock pins off the tree
 # The tree builder would give the macros a tree of their own, out of step with the registers. Each macro's clock pin
@@ -102,24 +101,16 @@ foreach inst [$block getInsts] {
     $pin disconnect
 }
 
-# Build the trees of clk_core and clk_cfg
-# Only the two root nets get a tree, so the tree builder leaves the gate outputs as they are.
-clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
-    -repair_clock_nets -clk_nets {clk_core clk_cfg}
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
-puts "cts: trees built after [expr {[clock seconds] - $start}] s"
-
 # Delay the ungated registers by one stage
-# Registers behind a gate see its delay on top of the tree's. The ungated registers of each tree net are split into
-# groups like the gated ones, and each group gets a BUFx4 in front of it, which takes about as long as an ICGx4.
+# Registers behind a gate see its delay on top of the tree's. The ungated registers on each root net are split into
+# groups like the gated ones, and each group gets a BUFx4, which takes about as long as an ICGx4. The buffers go in
+# before the tree, so that gate copies and delay buffers are sinks of one tree. With the registers still on the root
+# net, the tree builder put them on a register tree of its own and balanced it against the gates' tree as a whole,
+# so a gated register and its ungated neighbour met only near the root and their scan link needed hold delay.
 set delays 0
-foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
-    set net [[$inst findITerm Y] getNet]
-    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+foreach name {clk_core clk_cfg} {
     set loads {}
-    foreach iterm [$net getITerms] {
+    foreach iterm [[$block findNet $name] getITerms] {
         set master [[$iterm getInst] getMaster]
         if {![$iterm isInputSignal] || [$master isBlock] || [string match ICG* [$master getName]]} continue
         set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
@@ -128,7 +119,6 @@ foreach inst [$block getInsts] {
             lappend loads [list $pin $x $y]
         }
     }
-    if {![llength $loads]} continue
     foreach group [bisect $loads $gate_limit $gate_span] {
         set x [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 1}]] / [llength $group] / double($dbu)}]
         set y [expr {[tcl::mathop::+ {*}[lmap load $group {lindex $load 2}]] / [llength $group] / double($dbu)}]
@@ -138,7 +128,176 @@ foreach inst [$block getInsts] {
     }
 }
 puts "cts: delayed the ungated registers with $delays buffers"
+detailed_placement
+
+# Build the trees of clk_core and clk_cfg
+# Only the two root nets get a tree, so the tree builder leaves the gate and delay buffer outputs as they are.
+clock_tree_synthesis -root_buf BUFx12_ASAP7_75t_L -buf_list BUFx12_ASAP7_75t_L -sink_clustering_enable \
+    -repair_clock_nets -clk_nets {clk_core clk_cfg}
+set_propagated_clock [all_clocks]
+puts "cts: trees built after [expr {[clock seconds] - $start}] s"
+
+# Split long tree nets
+# Some nets one level above the leaves fan out to 15 or more buffers over up to 100 um (one in lane 3 put its
+# registers 57 ps after the mean). Each tree net longer than 60 um (half perimeter) with four loads or more gets a
+# second BUFx12 on the same input, which takes the half of the loads that lies furthest along the net.
+set long_nets {}
+foreach inst [$block getInsts] {
+    if {![string match BUFx12* [[$inst getMaster] getName]]} continue
+    set net [[$inst findITerm Y] getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "CLOCK"} continue
+    set box [$net getTermBBox]
+    if {[$box dx] + [$box dy] > 60 * $dbu && [llength [$net getITerms]] > 4} {
+        lappend long_nets [list $inst $net [expr {[$box dx] >= [$box dy] ? 1 : 2}]]
+    }
+}
+foreach entry $long_nets {
+    lassign $entry inst net axis
+    set loads {}
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal]} {
+            lassign [$iterm getAvgXY] found x y
+            lappend loads [list $iterm $x $y]
+        }
+    }
+    set loads [lsort -integer -index $axis $loads]
+    set half [expr {[llength $loads] / 2}]
+    set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
+    set clone_net [odb::dbNet_create $block [$net getName]_split]
+    $clone_net setSigType CLOCK
+    [$clone findITerm A] connect [[$inst findITerm A] getNet]
+    [$clone findITerm Y] connect $clone_net
+    foreach {driver part} [list $inst [lrange $loads 0 [expr {$half - 1}]] $clone [lrange $loads $half end]] {
+        set x 0
+        set y 0
+        foreach load $part {
+            lassign $load iterm load_x load_y
+            if {$driver eq $clone} {
+                $iterm disconnect
+                $iterm connect $clone_net
+            }
+            incr x $load_x
+            incr y $load_y
+        }
+        $driver setLocation [expr {$x / [llength $part]}] [expr {$y / [llength $part]}]
+        $driver setPlacementStatus PLACED
+    }
+}
+puts "cts: split [llength $long_nets] long tree nets"
+detailed_placement
 estimate_parasitics -placement
+
+# Find the registers that a port reaches or that drive an output
+# The port budgets count from the registers' mean clock arrival, so these are held closest to it. A register counts
+# when an input port reaches it or it reaches an output port, in one step of logic or more.
+set port_registers {}
+foreach cell [get_fanout -from [get_ports {fab_* res_* cfg_* rst_* scan_in*}] -endpoints_only -flat -only_cells] {
+    dict set port_registers [get_full_name $cell] 1
+}
+foreach startpoint [get_fanin -to [get_ports -filter "direction==output"] -startpoints_only -flat] {
+    if {[get_property $startpoint is_register_clock]} {
+        dict set port_registers [get_full_name [get_cells -of_objects $startpoint]] 1
+    }
+}
+
+# Move leaf stages that are far from the mean onto nearby leaf nets
+# The tree builder balances its own sinks, not the registers behind them, and a few gate copies hang straight from a
+# net one level up, 50 ps ahead of the mean. Each gate copy or delay buffer whose registers are more than 20 ps from
+# the mean (4 ps for port registers) is moved to the leaf net within 15 um that brings them at least 5 ps closer.
+# A net takes at most two such moves. Moving every stage more than 8 ps off (3 ps for port registers) moved 2,141
+# stages, cut the spread by 19 ps and raised the hold shortfall at FF by half, because neighbours no longer shared a
+# net.
+proc leaf_stages {block} {
+    set stages {}
+    foreach inst [$block getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[string match ICG* $master]} {
+            set input [$inst findITerm CLK]
+        } elseif {[string match clock_delay_* [$inst getName]]} {
+            set input [$inst findITerm A]
+        } else {
+            continue
+        }
+        set net [$input getNet]
+        if {$net eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL" || ![string match BUFx12* [[[$driver getInst] getMaster] getName]]} continue
+        set pin [get_pins [$inst getName]/[[$input getMTerm] getName]]
+        if {[get_name [get_property $pin clocks]] ne "clk_core"} continue
+        set registers {}
+        foreach iterm [[[$inst getFirstOutput] getNet] getITerms] {
+            if {[$iterm isInputSignal]} {
+                lappend registers [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+            }
+        }
+        if {![llength $registers]} continue
+        lappend stages [list $inst $input $pin $registers]
+    }
+    return $stages
+}
+
+proc rebalance_leaves {block port_registers} {
+    set dbu [$block getDbUnitsPerMicron]
+    set stages [leaf_stages $block]
+    set sum 0.0
+    set count 0
+    foreach stage $stages {
+        lassign $stage inst input pin registers
+        set times [lmap register $registers {get_property $register arrival_max_rise}]
+        set latency($inst) [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+        set sum [expr {$sum + [tcl::mathop::+ {*}$times]}]
+        incr count [llength $times]
+        set arrival($inst) [get_property $pin arrival_max_rise]
+        set net [$input getNet]
+        dict lappend net_arrivals $net $arrival($inst)
+        set port($inst) 0
+        foreach register $registers {
+            if {[dict exists $port_registers [get_full_name [get_cells -of_objects $register]]]} {
+                set port($inst) 1
+                break
+            }
+        }
+    }
+    set mean [expr {$sum / $count}]
+    set nets {}
+    dict for {net times} $net_arrivals {
+        lassign [[$net getFirstOutput] getAvgXY] found x y
+        lappend nets [list $net [expr {[tcl::mathop::+ {*}$times] / [llength $times]}] $x $y]
+        set taken($net) 0
+    }
+    set moves 0
+    foreach stage $stages {
+        lassign $stage inst input pin registers
+        set error [expr {$latency($inst) - $mean}]
+        set limit [expr {$port($inst) ? 4.0 : 20.0}]
+        if {abs($error) <= $limit} continue
+        lassign [$inst getLocation] x y
+        set stage_delay [expr {$latency($inst) - $arrival($inst)}]
+        set current [$input getNet]
+        set best ""
+        set best_error [expr {abs($error) - 5.0}]
+        foreach candidate $nets {
+            lassign $candidate net net_arrival net_x net_y
+            if {$net eq $current || $taken($net) >= 2} continue
+            set distance [expr {(abs($net_x - $x) + abs($net_y - $y)) / double($dbu)}]
+            if {$distance > 15.0} continue
+            set new_error [expr {abs($net_arrival + $stage_delay + 0.1 * $distance - $mean)}]
+            if {$new_error < $best_error} {
+                set best $net
+                set best_error $new_error
+            }
+        }
+        if {$best eq ""} continue
+        $input disconnect
+        $input connect $best
+        incr taken($best)
+        incr moves
+    }
+    puts [format "cts: moved %d of %d leaf stages toward the mean of %.1f ps" $moves [llength $stages] $mean]
+    estimate_parasitics -placement
+}
+
+rebalance_leaves $block $port_registers
 
 # Find whether a tree buffer is reached from the clock port through buffers alone
 proc ungated {inst} {
@@ -160,10 +319,17 @@ proc ungated {inst} {
 # A net below a clock gate would stop the macro's clock with that gate's enable.
 set taps {}
 foreach inst [$block getInsts] {
-    if {![string match BUF* [[$inst getMaster] getName]]} continue
+    if {![string match BUFx12* [[$inst getMaster] getName]]} continue
     set output [$inst findITerm Y]
     set net [$output getNet]
     if {$net eq "NULL" || [$net getSigType] ne "CLOCK" || ![ungated $inst]} continue
+    set leaf 0
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match BUFx12* [[[$iterm getInst] getMaster] getName]]} {
+            set leaf 1
+        }
+    }
+    if {$leaf} continue
     set pin [get_pins [$inst getName]/Y]
     set clocks [get_property $pin clocks]
     if {[llength $clocks] != 1 || [get_name $clocks] ne "clk_core"} continue
@@ -200,9 +366,9 @@ foreach entry $hung {
 
 # Put two clock buffers on each macro's clock pin
 # One stands beside the pin, just outside the macro's pin edge or at the directory's clock gate, and drives the pin's
-# 25 fF. The other will stand at the tree net that it takes the clock from, so the branch between them loads neither
-# the tree with a long wire nor the far end of that wire with the macro pin, whose RC delay would not scale between
-# corners as the cells do.
+# 25 fF. The other, the tap, will stand between the tree net that it takes the clock from and the pin buffer, so no
+# stage drives the whole branch and the macro pin does not sit at the far end of a long wire, whose RC delay would not
+# scale between corners as the cells do.
 set buffer_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
 set index 0
 foreach entry $hung {
@@ -231,25 +397,32 @@ foreach entry $hung {
     $net setSigType CLOCK
     [$buffer($index) findITerm Y] connect $net
     [$driver findITerm A] connect $net
-    set stage_delay($index) 70.0
+    set stage_delay($index) 78.0
     set used($index) {}
     incr index
 }
 
 # Hang each pair of buffers from an early branch
-# The stage from the tree net to the macro pin takes about 70 ps at SS plus 0.4 ps for each um between the net's
-# nearest pin and the macro. Each pair takes the tree net that brings its macro closest to the target, nearer nets
-# first on a tie. After each timing the stage's fixed part is measured again, and a pair whose macro is more than 8 ps
-# off moves to a better net. A pair that never comes within 8 ps keeps its best net.
-set per_um 0.4
+# The tap stands midway between the tree net's nearest pin and the macro's buffer, so that neither the tree net nor
+# the tap drives the whole distance alone. The stage from the tree net to the macro pin takes about 78 ps at SS plus
+# 0.6 ps for each um of that distance. Each pair takes the tree net that brings its macro closest to 6 ps ahead of the
+# target, nearer nets first on a tie. Leaf nets are left out, and each tree net carries one tap at most, because every
+# um of branch slows the registers below that net as well. Beyond 60 um the cost rises steeply for the same reason. A
+# pair whose macro is more than 8 ps off after timing tries the next best net, for at most six nets, and keeps the
+# one that came closest. Measuring the stage again after each timing and reusing it for the next net did not settle,
+# since the branch to a far net slows that net itself.
+set per_um 0.6
+set early 6.0
+set last_round 5
 set open [lsort -integer [array names buffer]]
-for {set round 0} {$round < 4 && [llength $open]} {incr round} {
+for {set round 0} {$round <= $last_round && [llength $open]} {incr round} {
     foreach index $open {
         lassign $pin_location($index) x y
         set best ""
         foreach tap $taps {
             lassign $tap tap_net tap_arrival points
             if {$tap_net in $used($index)} continue
+            if {[info exists owner($tap_net)] && $owner($tap_net) != $index} continue
             set distance 1e9
             foreach point $points {
                 set span [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($dbu)}]
@@ -258,17 +431,22 @@ for {set round 0} {$round < 4 && [llength $open]} {incr round} {
                     set nearest $point
                 }
             }
-            set cost [expr {abs($tap_arrival + $stage_delay($index) + $per_um * $distance - $target($index)) \
-                + 0.05 * $distance}]
+            set cost [expr {abs($tap_arrival + $stage_delay($index) + $per_um * $distance - $target($index) + $early) \
+                + 0.05 * $distance + ($distance > 60.0 ? 5.0 * ($distance - 60.0) : 0.0)}]
             if {$best eq "" || $cost < $best_cost} {
                 set best [list $tap_net $tap_arrival $distance $nearest]
                 set best_cost $cost
             }
         }
-        if {$round == 3} {
+        if {$round == $last_round} {
             set best $closest($index)
         }
-        $buffer($index) setLocation {*}[lindex $best 3]
+        if {[info exists tap_of($index)]} {
+            unset -nocomplain owner([lindex $tap_of($index) 0])
+        }
+        set owner([lindex $best 0]) $index
+        lassign [lindex $best 3] tap_x tap_y
+        $buffer($index) setLocation [expr {($tap_x + $x) / 2}] [expr {($tap_y + $y) / 2}]
         set input [$buffer($index) findITerm A]
         if {[$input getNet] ne "NULL"} {
             $input disconnect
@@ -283,7 +461,6 @@ for {set round 0} {$round < 4 && [llength $open]} {incr round} {
         lassign [lindex $hung $index] inst
         lassign $tap_of($index) tap_net tap_arrival distance
         set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
-        set stage_delay($index) [expr {$arrival - $tap_arrival - $per_um * $distance}]
         set error [expr {abs($arrival - $target($index))}]
         if {![info exists closest($index)] || $error < $closest_error($index)} {
             set closest($index) $tap_of($index)
@@ -291,11 +468,48 @@ for {set round 0} {$round < 4 && [llength $open]} {incr round} {
         }
         puts [format "cts: %s from %s (%.1f ps, %.0f um), clock at %.1f ps for %.1f ps" [$inst getName] \
             [$tap_net getName] $tap_arrival $distance $arrival $target($index)]
-        if {$error > 8.0 && $round < 3} {
+        if {$error > 8.0 && $round < $last_round} {
             lappend still_open $index
         }
     }
     set open $still_open
+}
+
+# Size the buffer beside each macro pin to the remaining error
+# Nets are aimed 6 ps ahead of the target, and a macro whose clock still comes more than 8 ps early gets a smaller
+# buffer beside its pin, one size at a time, which delays it by a few ps a step. A late one gets a larger buffer.
+set sizes {BUFx2_ASAP7_75t_L BUFx3_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx4f_ASAP7_75t_L BUFx6f_ASAP7_75t_L
+    BUFx8_ASAP7_75t_L BUFx10_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L BUFx24_ASAP7_75t_L}
+foreach index [lsort -integer [array names buffer]] {
+    set size($index) [lsearch $sizes BUFx12_ASAP7_75t_L]
+    set settled($index) 0
+}
+for {set step 0} {$step < 8} {incr step} {
+    set changed 0
+    foreach index [lsort -integer [array names buffer]] {
+        if {$settled($index)} continue
+        set inst [lindex $hung $index 0]
+        set error [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target($index)}]
+        set next $size($index)
+        if {$error < -8.0 && $next > 0} {
+            incr next -1
+        } elseif {$error > 8.0 && $next < [llength $sizes] - 1} {
+            incr next
+        } else {
+            set settled($index) 1
+            continue
+        }
+        set size($index) $next
+        [$block findInst sram_clock_buffer_$index] swapMaster [[ord::get_db] findMaster [lindex $sizes $next]]
+        incr changed
+    }
+    if {!$changed} break
+    estimate_parasitics -placement
+}
+foreach index [lsort -integer [array names buffer]] {
+    set inst [lindex $hung $index 0]
+    puts [format "cts: %s buffer %s, clock at %.1f ps for %.1f ps" [$inst getName] [lindex $sizes $size($index)] \
+        [get_property [get_pins [$inst getName]/clk] arrival_max_rise] $target($index)]
 }
 
 # Legalize the tree and the macro buffers
@@ -351,17 +565,7 @@ puts "cts: repaired after [expr {[clock seconds] - $start}] s"
 
 # Report insertion delay and skew
 # Latencies are those of the registers' active edges, midway between early and late, as the port budgets count them.
-# Port registers are those that an input port reaches or an output port is reached from, in one step of logic or more.
 set latencies [::clock_arrival::latencies [::clock_arrival::macros]]
-set port_registers {}
-foreach cell [get_fanout -from [get_ports {fab_* res_* cfg_* rst_* scan_in*}] -endpoints_only -flat -only_cells] {
-    dict set port_registers [get_full_name $cell] 1
-}
-foreach startpoint [get_fanin -to [get_ports -filter "direction==output"] -startpoints_only -flat] {
-    if {[get_property $startpoint is_register_clock]} {
-        dict set port_registers [get_full_name [get_cells -of_objects $startpoint]] 1
-    }
-}
 
 utl::teeFileBegin $reports/cts.rpt
 puts "Clock tree of ivf_slice"
@@ -427,6 +631,27 @@ report_clock_skew -setup
 report_clock_skew -hold
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 report_design_area
+
+# Report the slack on both sides of each SRAM
+# Setup into the macro and hold into it bound its clock lead from either side, and setup out of it shows what the
+# read paths gain from the lead.
+proc worst_slack_of {paths} {
+    if {![llength $paths]} {
+        return -
+    }
+    return [format %.1f [expr {[[lindex $paths 0] slack] * 1e12}]]
+}
+puts ""
+puts "SRAM slack (ps)"
+puts [format "%-44s %12s %12s %12s" macro "setup in SS" "setup out SS" "hold in FF"]
+foreach entry $hung {
+    set name [[lindex $entry 0] getName]
+    set inputs [get_pins $name/* -filter "direction==input && name!=clk"]
+    puts [format "%-44s %12s %12s %12s" $name \
+        [worst_slack_of [find_timing_paths -path_delay max -scenes SS -to $inputs -group_path_count 1]] \
+        [worst_slack_of [find_timing_paths -path_delay max -scenes SS -from [get_pins $name/clk] -group_path_count 1]] \
+        [worst_slack_of [find_timing_paths -path_delay min -scenes FF -to $inputs -group_path_count 1]]]
+}
 utl::teeFileEnd
 
 write_db $build_dir/4_cts.odb

@@ -119,4 +119,13 @@ what followed.
      - 0
      - 42,792 with macros (60.5%)
      - signoff_first.rst
-
+   * - Clock tree: one tree for gates and delay buffers, long nets split, SRAM taps midway
+     - this record's commit
+     - clock tree with repairs (placement estimates)
+     - -15.1
+     - -15.1
+     - +9.3
+     - \-
+     - \-
+     - 42,627 with macros (60%)
+     - cts_skew.rst
