@@ -475,6 +475,102 @@ for {set round 0} {$round <= $last_round && [llength $open]} {incr round} {
     set open $still_open
 }
 
+# Bring late macros forward on a repeated branch
+# Near the north lane 3 banks every tree net is too late for the lead, and a tap on a farther net drove a long wire
+# alone. A macro still more than 15 ps late takes its tap from any tree net that is early enough, and its branch gets
+# a BUFx12 every 50 um or less, so each stage drives a short wire and the branch's delay follows its stage count.
+# The stage delay starts at 30 ps and is measured again after each timing, for at most three nets.
+set repeater_stage 30.0
+set repeaters 0
+foreach index [lsort -integer [array names buffer]] {
+    set inst [lindex $hung $index 0]
+    set late [expr {[get_property [get_pins [$inst getName]/clk] arrival_max_rise] - $target($index)}]
+    if {$late <= 15.0} continue
+    lassign $pin_location($index) x y
+    set macro_buffer [$block findInst sram_clock_buffer_$index]
+    set chain {}
+    set tried {}
+    set base 78.0
+    for {set attempt 0} {$attempt < 3} {incr attempt} {
+        set best ""
+        foreach tap $taps {
+            lassign $tap tap_net tap_arrival points
+            if {$tap_net in $tried} continue
+            if {[info exists owner($tap_net)] && $owner($tap_net) != $index} continue
+            set distance 1e9
+            foreach point $points {
+                set span [expr {(abs([lindex $point 0] - $x) + abs([lindex $point 1] - $y)) / double($dbu)}]
+                if {$span < $distance} {
+                    set distance $span
+                    set nearest $point
+                }
+            }
+            set stages [expr {int($distance / 50.0)}]
+            set estimate [expr {$tap_arrival + $base + $repeater_stage * $stages}]
+            set cost [expr {abs($estimate - $target($index)) + 0.02 * $distance}]
+            if {$best eq "" || $cost < $best_cost} {
+                set best [list $tap_net $tap_arrival $distance $nearest $stages]
+                set best_cost $cost
+            }
+        }
+        if {$best eq ""} break
+        lassign $best tap_net tap_arrival distance nearest stages
+        lappend tried $tap_net
+
+        # Take down the previous branch
+        foreach repeater $chain {
+            set output [[$repeater findITerm Y] getNet]
+            [$repeater findITerm A] disconnect
+            [$repeater findITerm Y] disconnect
+            odb::dbInst_destroy $repeater
+            odb::dbNet_destroy $output
+        }
+        set chain {}
+        if {[info exists tap_of($index)]} {
+            unset -nocomplain owner([lindex $tap_of($index) 0])
+        }
+        set owner($tap_net) $index
+        set tap_of($index) $best
+
+        # Place the tap and the repeaters evenly along the branch
+        lassign $nearest tap_x tap_y
+        set count [expr {$stages + 1}]
+        $buffer($index) setLocation [expr {$tap_x + ($x - $tap_x) / ($count + 1)}] \
+            [expr {$tap_y + ($y - $tap_y) / ($count + 1)}]
+        set input [$buffer($index) findITerm A]
+        if {[$input getNet] ne "NULL"} {
+            $input disconnect
+        }
+        $input connect $tap_net
+        set driver_net [[$buffer($index) findITerm Y] getNet]
+        [$macro_buffer findITerm A] disconnect
+        for {set stage 1} {$stage <= $stages} {incr stage} {
+            set repeater [odb::dbInst_create $block $buffer_master sram_clock_repeater_${index}_$stage]
+            $repeater setLocation [expr {$tap_x + ($x - $tap_x) * ($stage + 1) / ($count + 1)}] \
+                [expr {$tap_y + ($y - $tap_y) * ($stage + 1) / ($count + 1)}]
+            $repeater setPlacementStatus PLACED
+            [$repeater findITerm A] connect $driver_net
+            set driver_net [odb::dbNet_create $block sram_clock_repeater_${index}_$stage]
+            $driver_net setSigType CLOCK
+            [$repeater findITerm Y] connect $driver_net
+            lappend chain $repeater
+        }
+        [$macro_buffer findITerm A] connect $driver_net
+        estimate_parasitics -placement
+        set arrival [get_property [get_pins [$inst getName]/clk] arrival_max_rise]
+        puts [format "cts: %s from %s (%.1f ps, %.0f um, %d repeaters), clock at %.1f ps for %.1f ps" \
+            [$inst getName] [$tap_net getName] $tap_arrival $distance $stages $arrival $target($index)]
+        if {abs($arrival - $target($index)) <= 8.0} break
+        if {$stages > 0} {
+            set repeater_stage [expr {max(15.0, ($arrival - $tap_arrival - $base) / $stages)}]
+        } else {
+            set base [expr {$arrival - $tap_arrival}]
+        }
+    }
+    incr repeaters [llength $chain]
+}
+puts "cts: $repeaters repeaters on late macro branches"
+
 # Size the buffer beside each macro pin to the remaining error
 # Nets are aimed 6 ps ahead of the target, and a macro whose clock still comes more than 8 ps early gets a smaller
 # buffer beside its pin, one size at a time, which delays it by a few ps a step. A late one gets a larger buffer.
