@@ -523,8 +523,15 @@ The cancelled list reads are an obligation of the fabric. Without it, data reque
 could arrive after it and be taken as the list of a new query.
 
 The SRAM clock pins are taken off the tree builder's macro tree and hang from an early branch of the register tree,
-about 50 ps ahead of the flops. That skew meets the macros' 50 ps hold requirement at every corner on their 1,976
-inputs, where delay buffers would cost about five cells an input, and the read paths gain the same time. The
+50 +- 15 ps at SS ahead of the mean clock of the registers that drive each macro. The lead trades setup into a macro
+against hold into it, one for one at SS and about 0.6 ps of FF lead for each ps at SS, while the read paths gain it.
+The tree stage reports the worst slack on both sides of every macro. On the tree of the area-shared floorplan (commit
+``f6882ec``, placement estimates), the write and address paths into the banks kept 10.0 to 38.9 ps of setup at SS, the
+read paths at least 289.6 ps, and the inputs at least 18.9 ps of hold at FF after hold repair. The lead can therefore
+grow by about 10 ps before the write paths need more repair and shrink by about 30 ps before the inputs need hold
+delay, which puts the usable window at about 20 to 60 ps at SS. 50 +- 15 ps lies inside it at its lower end and
+reaches 5 ps past it at its upper end, where the global-route repair takes up the write paths. Without the lead, the
+macros' 50 ps hold requirement would cost delay buffers on their 1,976 inputs, about five cells an input. The
 directory's clock is gated to its accesses and each lane's datapath clock to its activity.
 
 Modes and scan

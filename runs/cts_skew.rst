@@ -348,3 +348,56 @@ Not done
 - Only placement estimates were used. The block was not routed with this tree, so the routed skew, the routed leads
   and the hold after routing are not known.
 - The hold slack into the macros before hold repair was not reported.
+
+On the area-shared floorplan
+----------------------------
+
+The flow's next run (commit ``1946b50`` placement, tree script of commit ``f6882ec``) took the changed script onto
+the placement of the area-shared floorplan, with one more step: a macro still more than 15 ps late after its tap takes
+its clock from any tree net early enough and a branch of ``BUFx12`` repeaters, one every 50 um or less, so that no
+stage drives a long wire alone. Lane 3's banks took branches of 2 and 4 repeaters from nets 111 and 205 um away. The
+directory's three tries stayed 60 to 70 ps late, because the stage model of that step (30 ps a repeater, measured
+again after each try) did not allow for the directory's clock gate, and its last try was kept rather than its best.
+
+.. code-block:: text
+
+   cts: delayed the ungated registers with 603 buffers
+   cts: split 10 long tree nets
+   cts: moved 36 of 3782 leaf stages toward the mean of 452.4 ps
+   cts: 6 repeaters on late macro branches
+   [INFO RSZ-0032] Inserted 10081 hold buffers.
+   cts: wrote build/ivf_slice/4_cts.odb after 798 s
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (placement estimates)
+     - first routed block's tree
+     - area-shared floorplan
+   * - clk_core skew SS / FF (ps)
+     - 86.8 / 74.3
+     - 59.1 / 37.2
+   * - port register skew SS / FF (ps)
+     - 60.3 / 56.1
+     - 45.5 / 28.9
+   * - port registers furthest from the mean SS / FF (ps)
+     - 44.2 / 44.4
+     - 35.3 / 23.9
+   * - hold buffers
+     - 17,460
+     - 10,081
+   * - setup WNS at SS (ps)
+     - -7.1
+     - -10.1 (one endpoint)
+   * - hold WNS at SS / FF (ps)
+     - +10.8 / +9.2
+     - +11.7 / +9.3
+   * - cell area (um2)
+     - 43,030
+     - 42,470
+
+Eleven SRAM clocks lead their registers by 37.8 to 58.2 ps at SS (18.5 to 34.6 ps at FF). The directory's clock comes
+10.4 ps after its registers at SS, so the own clock report fails on it. The report's hold buffer count read 0 on this
+run, because ``get_cells hold*`` found none of the repair's cells; the count above is the tool's own line. A later
+version of the step (the fixed part measured per macro at 0.65 ps a um, the closest try kept) was tried up to the
+macros and brought the directory to 19 ps late; it is not in the flow.
