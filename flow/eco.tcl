@@ -30,6 +30,56 @@ proc net_pins {block} {
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_2_route.spef
 }
+# Take the clock tree's buffers and gates to SLVT
+# The reset pins' bound into their synchronizers counts from the mean clock arrival, and the single tree of the
+# gate copies and delay buffers put that arrival about 40 ps later than the first block's, past what the bound leaves
+# (435 ps at SS less the pin's own path). The SLVT cells have the LVT cells' layouts, so the swap needs no routing.
+# Every buffer and clock gate reached from a clock port through buffers and gate clock pins is swapped, and the
+# constraints are read again so that the port budgets count from the new mean arrival.
+proc clock_cells {block} {
+    set found [dict create]
+    set nets [lmap name {clk_core clk_cfg} {$block findNet $name}]
+    while {[llength $nets]} {
+        set next {}
+        foreach net $nets {
+            foreach iterm [$net getITerms] {
+                if {![$iterm isInputSignal]} continue
+                set inst [$iterm getInst]
+                set master [[$inst getMaster] getName]
+                if {[string match BUF* $master]} {
+                    set output [$inst findITerm Y]
+                } elseif {[string match ICG* $master] && [[$iterm getMTerm] getName] eq "CLK"} {
+                    set output [$inst findITerm GCLK]
+                } else {
+                    continue
+                }
+                if {[dict exists $found [$inst getName]]} continue
+                dict set found [$inst getName] $inst
+                if {[$output getNet] ne "NULL"} {
+                    lappend next [$output getNet]
+                }
+            }
+        }
+        set nets $next
+    }
+    return [dict values $found]
+}
+set swapped 0
+set clock_cell_count 0
+foreach inst [clock_cells $block] {
+    incr clock_cell_count
+    set master [[$inst getMaster] getName]
+    if {![regsub {_ASAP7_75t_[LR]$} $master _ASAP7_75t_SL fast]} continue
+    set fast_master [[ord::get_db] findMaster $fast]
+    if {$fast_master eq "NULL"} {
+        error "eco: no SLVT master $fast for [$inst getName]"
+    }
+    $inst swapMaster $fast_master
+    incr swapped
+}
+puts "eco: $swapped of $clock_cell_count clock tree cells taken to SLVT"
+read_sdc constraints/func.sdc
+
 foreach corner {SS FF} {
     puts [format "eco: %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
         [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
