@@ -150,7 +150,7 @@ $(REPORTS)/placed.png: $(BUILD_DIR)/3_4_place.def flow/layout_picture.py
 CTS_INPUTS := flow/cts.tcl $(OPENROAD_SETUP) constraints/func.sdc
 GROUTE_INPUTS := flow/global_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 DROUTE_INPUTS := flow/detail_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
-ECO_INPUTS := flow/eco.tcl $(OPENROAD_SETUP) constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(OPENROAD_SETUP) constraints/func.sdc
 FINAL_INPUTS := flow/final.tcl $(OPENROAD_SETUP) constraints/func.sdc
 
 .PHONY: cts route eco final gds views update-views

@@ -291,3 +291,94 @@ Findings of the implementation
      - minor
      - One decoder serves every wire.
      - ``make checks`` on the final database
+
+Review of the second implementation pass
+----------------------------------------
+
+The floorplan by unit area, the lighter M5 grid, the single clock tree with its SRAM branches, the repair at global
+route and the repair round's handling of DRT-1231 were reviewed from their scripts, reports and records, without new
+tool runs, by a reviewer who had no part in them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR32
+     - The reset pins' bound is a ``set_max_delay 1000 -ignore_clock_latency`` from a pin whose 0.5 ns input delay
+       counts from the mean clock arrival, so the path starts one clock insertion late while the capture side's
+       insertion is ignored. About 440 ps less the insertion is left, and the single tree raised the mean insertion
+       at SS from 416.0 to 431.6 ps: global route read the reset path at -19.3 ps.
+     - serious
+     - The bound's form is the one sign-off asks of asynchronous inputs, and its 1 ns is the specification's longest
+       ``set_max_delay``, so the insertion must come down. The repair round takes the tree's buffers and gates to
+       SLVT, which share the LVT layouts, and reads the constraints again. The tree stage is to build the tree in
+       SLVT from the start, so that the SRAM leads are set on the final cells.
+     - Sign-off ``slack``; the repair round's lines before and after the swap
+   * - DR33
+     - Global route reads the constraints before any wire estimate, so the port budgets take their reference register
+       from timing without wires, and the final stage reads them before extraction.
+     - serious
+     - The final stage reads the constraints again after extraction, and the repair round after the swap. Global
+       route is to read them again after its first estimate.
+     - Sign-off ``slack`` (it chooses its own reference on the extracted block)
+   * - DR34
+     - The SRAM clock taps and repeaters share their names with their output nets (as in DR22), and the router's
+       SPEF, written before the final stage renames them, leaves those nets without wires in the repair round. The
+       lane 3 banks' whole branches are such nets now.
+     - serious
+     - The repair round renames the nets as the final stage does, extracts the block in a session of its own and
+       stops on any unannotated net. The tree script is to name the nets apart from their cells.
+     - ``report_parasitic_annotation`` in the repair round
+   * - DR35
+     - The directory's clock comes 10.4 ps after its registers at SS. The late-macro step keeps its last try, leaves
+       the directory's clock gate out of its stage model and carries that model from one macro to the next. The tree
+       report also counts 0 hold buffers where the repair inserted 10,081.
+     - serious
+     - None in this pass. A version that measures each macro's fixed delay and keeps the closest try reached 19 ps
+       late for the directory in a trial (runs/cts_skew.rst); the count is to come from the cell count.
+     - ``scripts/clock_report.tcl``, failing (``clock_report`` in signoff/pending)
+   * - DR36
+     - The repair round's answer to DRT-1231 (taking up the named cell's wires) has never run, and the only
+       database known to raise the error was about to be overwritten by the next route.
+     - serious
+     - That routed database and its SPEF are kept outside the build folder as the round's test case. A run of the
+       round on it is still to be made.
+     - Planned: ``flow/eco.tcl`` on the kept database
+   * - DR37
+     - Global route keeps 8 ps of hold margin for the block inside its top, while the repair round, which makes the
+       last changes, kept 5 ps.
+     - minor
+     - The repair round keeps 8 ps too.
+     - The repair round's lines
+   * - DR38
+     - The lane columns follow the area that the net search gives each lane, and lane 0 reads 11% above the other
+       three identical lanes, so its column is 3.3 um wider. The east strip is reported as 16.20 um but built at
+       16.0 um, and the specification still gives the lane logic about 63 um.
+     - minor
+     - None in this pass. The columns are to take the mean lane area, and the report the strip as built.
+     - Own floorplan check; ``floorplan.rpt``
+   * - DR39
+     - The core M5 pitch was made 5.4 um for the router's memory, but the route on the new grid held 47.8 GB at the
+       end of its first pass, as on the old grid, and the IR figures of the new grid were taken in a scratch folder.
+     - minor
+     - The route record gives both routes' memory and violations, and the build's own floorplan IR run is repeated.
+       The grid script's comment, which names the memory as the stacks' doing, is to be reworded with its next change.
+     - runs/route_memory.rst, ``make ir-floorplan``
+   * - DR40
+     - The specification derives a usable lead of about 20 to 60 ps, while the own check accepts 35 to 65 ps, and
+       lane 3 bank 1 had 10.0 ps of setup into it at a lead of 50.3 ps.
+     - minor
+     - The window stays the specification's 50 +- 15 ps. Setup into the macros is held by the repair at global route
+       and by sign-off, not by the lead check.
+     - Sign-off ``slack``
+   * - DR41
+     - The run table lacks the rows of this pass, and the tree stage's log of the run was overwritten by a stopped
+       rerun.
+     - minor
+     - The rows are added. The stage's lines are kept in make's output of that run.
+     - runs/index.rst

@@ -25,10 +25,48 @@ proc net_pins {block} {
     return $found
 }
 
-# Read the extracted parasitics of the routed block
+# Rename nets that share a name with an instance
+# The SRAM clock taps and repeaters share their names with their output nets, and the output registers theirs with
+# port nets once escapes are removed. A SPEF reader takes such a net's nodes for the instance's pins and leaves the
+# net without wires, so the round renames them as the final stage does and extracts the block again.
+set instance_names {}
+foreach inst [$block getInsts] {
+    dict set instance_names [string map {\\ {}} [$inst getName]] 1
+}
+set renamed 0
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {![dict exists $instance_names [string map {\\ {}} $name]]} continue
+    set stem [regsub -all {[][\\]} $name _]
+    set suffix 0
+    while {[$block findNet ${stem}_net$suffix] ne "NULL" || [$block findInst ${stem}_net$suffix] ne "NULL"} {
+        incr suffix
+    }
+    $net rename ${stem}_net$suffix
+    incr renamed
+}
+puts "eco: renamed $renamed nets that shared a name with an instance"
+
+# Extract the renamed block in a session of its own
+# Extraction drops the router's patch shapes from its session, so it runs on a copy and this session keeps them.
+write_db $build_dir/5_3_eco_input.odb
+exec env EXTRACT_DB=$build_dir/5_3_eco_input.odb EXTRACT_SPEF=$build_dir/5_3_eco_input.spef \
+    openroad -exit -no_init -threads $threads -log $build_dir/logs/5_3_eco_extract.log flow/extract.tcl >@ stdout 2>@ stderr
+file delete $build_dir/5_3_eco_input.odb
+
+# Read the extracted parasitics
 # The kit has one set of extraction rules, so both corners take the same SPEF.
 foreach corner {SS FF} {
-    read_spef -corner $corner $build_dir/5_2_route.spef
+    read_spef -corner $corner $build_dir/5_3_eco_input.spef
+}
+utl::teeStringBegin
+report_parasitic_annotation
+set annotation [utl::teeStringEnd]
+if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
+    error "eco: no count of unannotated nets in the annotation report"
+}
+if {$unannotated > 0} {
+    error "eco: $unannotated nets without parasitics after extraction"
 }
 # Take the clock tree's buffers and gates to SLVT
 # The reset pins' bound into their synchronizers counts from the mean clock arrival, and the single tree of the
@@ -114,7 +152,7 @@ global_route -start_incremental
 
 # Repair on extracted wires
 # The changed nets are timed without wires until they are routed again (EST-0027), so setup is repaired with 10 ps
-# and hold with 5 ps to spare.
+# to spare, and hold with 8 ps, as at global route.
 # The scan enable and test enable trees are constant under the SDC's case analysis, which repair_design skips, so the
 # analysis is lifted for it as in the placement and clock tree stages. The routed wires put 162 clock gate test
 # enables on one buffer at 0.62 ns of slew.
@@ -127,7 +165,7 @@ if {$setup_failing} {
     repair_timing -setup -repair_tns 100 -setup_margin 10
 }
 if {$hold_failing} {
-    repair_timing -hold -hold_margin 5
+    repair_timing -hold -hold_margin 8
 
     # Give each endpoint still failing hold a buffer of its own
     # Hold repair buffers the driver's net, which delays the driver's other loads too. A buffer in front of the
@@ -146,7 +184,7 @@ if {$hold_failing} {
     }
     puts "eco: gave $isolated hold endpoints a buffer of their own"
     if {$isolated} {
-        repair_timing -hold -hold_margin 5
+        repair_timing -hold -hold_margin 8
     }
 }
 

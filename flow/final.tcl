@@ -111,6 +111,11 @@ foreach corner {SS FF} {
 file delete $build_dir/6_final.spef
 puts "final: extracted after [expr {[clock seconds] - $start}] s"
 
+# Read the constraints again on the extracted wires
+# The port budgets take their reference register from the timing at the moment the constraints are read, which was
+# before extraction.
+read_sdc constraints/func.sdc
+
 # Report timing at both corners
 foreach corner {SS FF} {
     utl::teeFileBegin $reports/final_timing_$corner.rpt

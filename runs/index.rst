@@ -39,7 +39,7 @@ what followed.
      - core 71,155
      - floorplan_synthesized_netlist.rst, floorplan_bump_landing.rst, ir_floorplan.rst
    * - Placement, chains ending near their pins
-     - this record's commit
+     - ``1c6f6d0``
      - detailed placement
      - +10.5, ideal clocks
      - 0
@@ -120,7 +120,7 @@ what followed.
      - 42,792 with macros (60.5%)
      - signoff_first.rst
    * - Clock tree: one tree for gates and delay buffers, long nets split, SRAM taps midway
-     - this record's commit
+     - ``949eac3`` (first placement)
      - clock tree with repairs (placement estimates)
      - -15.1
      - -15.1
@@ -129,3 +129,33 @@ what followed.
      - \-
      - 42,627 with macros (60%)
      - cts_skew.rst
+   * - Repair at global route, on the first block's tree database
+     - ``d6c44ab``
+     - global route with repair
+     - -72.6 before repair, -24.8 after (the reset pin path alone)
+     - -13,022 before, -24.8 after
+     - -10.3 before, +6.8 after
+     - 0
+     - \-
+     - \-
+     - groute_repair.rst
+   * - Floorplan by unit area, core M5 at 5.4 um, IR at the floorplan
+     - ``37350e6``
+     - floorplan and power grid
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - core 71,155
+     - floorplan_columns.rst
+   * - Placement of the area-shared floorplan, single tree, repair at global route
+     - ``f6882ec``
+     - global route with repair
+     - +23.6 placed (ideal clocks), -47.9 at global route before repair, -19.3 after (the reset pin path alone)
+     - -6,008 before, -19.3 after
+     - -10.6 before, +7.1 after
+     - 0
+     - \-
+     - 42,470 with the tree (60%)
+     - floorplan_columns.rst, cts_skew.rst

@@ -123,8 +123,8 @@ specification's figure less the Liberty power that sign-off's power run gives th
 - `doc/specification.rst`: the design, pipeline, latency and throughput derivations, clocking, floorplan and grid
 - `doc/interface.rst`: ports, formats, registers, resets, and the outcome where requests meet
 - `doc/units.rst`: the units and the signals between them
-- `doc/integration.rst`: the hand-off views, the abstract, the timing models and the pin map
 - `doc/design_review.rst`: the review findings with their fixes and covering runs
 - `doc/ir_report.rst`: the peak power window, power by group, static drop of each rail with its map, and the grid
-- `doc/integration.rst`: views, pins, clocks and port budgets, resets, scan, supply and DRC for the top-level owner
+- `doc/integration.rst`: for the top-level owner, the hand-off views, abstract, timing models, pin map, clocks and
+  port budgets, resets, scan, supply and DRC
 - `runs/`: the table of runs and a record of each run that decided something
