@@ -59,15 +59,44 @@ file delete $build_dir/5_3_eco_input.odb
 foreach corner {SS FF} {
     read_spef -corner $corner $build_dir/5_3_eco_input.spef
 }
+# Stop on any driver without parasitics whose net has a load
+# The tree's dummy loads and the unused register port bits drive nets without loads, which have no wires.
 utl::teeStringBegin
-report_parasitic_annotation
-set annotation [utl::teeStringEnd]
-if {![regexp {Found (\d+) unannotated} $annotation -> unannotated]} {
-    error "eco: no count of unannotated nets in the annotation report"
+report_parasitic_annotation -report_unannotated
+set annotation [split [utl::teeStringEnd] \n]
+set listing [lsearch -regexp $annotation {Found \d+ unannotated drivers}]
+set partial [lsearch -regexp $annotation {Found \d+ partially unannotated drivers}]
+if {$listing < 0 || $partial < 0} {
+    error "eco: the annotation report has no driver counts"
 }
-if {$unannotated > 0} {
-    error "eco: $unannotated nets without parasitics after extraction"
+regexp {Found (\d+) partially} [lindex $annotation $partial] -> partially
+set loaded {}
+foreach line [lrange $annotation [expr {$listing + 1}] [expr {$partial - 1}]] {
+    set name [string trim $line]
+    if {$name eq ""} continue
+    set slash [string last / $name]
+    if {$slash < 0} {
+        set bterm [$block findBTerm $name]
+        set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    } else {
+        set inst [$block findInst [string range $name 0 [expr {$slash - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco: unannotated driver $name not found"
+        }
+        set net [[$inst findITerm [string range $name [expr {$slash + 1}] end]] getNet]
+    }
+    if {$net eq "NULL"} continue
+    set loads [llength [lsearch -all -inline -not [lmap iterm [$net getITerms] {$iterm isInputSignal}] 0]]
+    if {$loads || [llength [$net getBTerms]] > ($slash < 0)} {
+        lappend loaded $name
+    }
 }
+puts "eco: [expr {$partial - $listing - 1}] lines of unannotated drivers, [llength $loaded] with loads,\
+    $partially partially annotated"
+if {[llength $loaded] || $partially} {
+    error "eco: drivers without parasitics: [lrange $loaded 0 9]"
+}
+
 # Take the clock tree's buffers and gates to SLVT
 # The reset pins' bound into their synchronizers counts from the mean clock arrival, and the single tree of the
 # gate copies and delay buffers put that arrival about 40 ps later than the first block's, past what the bound leaves

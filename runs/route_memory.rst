@@ -101,3 +101,50 @@ swap) completed in 5,900 s, extraction included, with no router violation. Its p
    detail_route: wrote build/ivf_slice/5_2_route.spef after 5900 s
 
 The first whole sign-off run on this database is recorded in signoff_first.rst.
+
+Route of the area-shared floorplan with the lighter M5 grid
+-----------------------------------------------------------
+
+The database of commit ``f6882ec`` (core M5 straps at 5.4 um in place of 2.7 um, logic columns by unit area, the
+single clock tree with 10,081 hold buffers in place of 17,460, repair at global route) was routed with the same
+script and settings (8 router threads, ``ROUTER_MALLOC``, the 48 GB swap file). The peak resident size was read from
+``ps`` every 30 s.
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 30848.
+   [INFO DRT-0267] cpu time = 02:39:34, elapsed time = 00:21:31, memory = 45498.65 (MB), peak = 47665.10 (MB)
+   [INFO DRT-0199]   Number of violations = 3437.
+   [INFO DRT-0199]   Number of violations = 2015.
+   [INFO DRT-0199]   Number of violations = 103.
+   [INFO DRT-0199]   Number of violations = 6.
+   [INFO DRT-0199]   Number of violations = 0.
+   detail_route: routed after 4307 s, 0 violations
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - first routed block (``24b6168``, scripts of ``7d6f702``)
+     - area-shared floorplan (``f6882ec``)
+   * - violations after the first pass
+     - 35,885
+     - 30,848
+   * - first pass
+     - 23 min 46 s
+     - 21 min 31 s
+   * - router's own peak
+     - 47.8 GB (resident, with up to 8 GB swapped out)
+     - 47.7 GB (48.6 GB resident at 15:37; 2.9 GB of swap in use at most)
+   * - route time
+     - 5,799 s
+     - 4,307 s
+   * - routed length
+     - 1,198,599 um
+     - 1,154,729 um
+
+The lighter grid, the narrower tree and the fewer hold buffers cut the route time by a quarter and the first pass's
+violations by 14%, but not the memory: the router still peaks at the size of the machine and needs the swap file.
+The memory is not driven by the strap via stacks or the hold buffers, which both fell without moving the peak. What
+does drive it was not found in this pass. The memory at 10% of the first pass was the same on 4 threads as on 8
+(above), so the thread count is not the lever either. The README's note on swap stays.
