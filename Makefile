@@ -194,7 +194,8 @@ $(BUILD_DIR)/5_2_route.odb: $(BUILD_DIR)/5_2_route.sha256
 $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb
 
 # Last repair round on extracted wires
-# ECO_ROUND=0 passes the routed database on unchanged, for a sign-off run of the block as routed.
+# ECO_ROUND=0 passes the routed database on unchanged, for a sign-off run of the block as routed, and
+# ECO_ROUND=swap takes the clock tree to SLVT and repairs nothing that needs routing.
 ECO_ROUND ?= 1
 $(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(ECO_INPUTS) FORCE
 	$(call stamp,ECO_ROUND=$(ECO_ROUND))
@@ -203,6 +204,9 @@ $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
 ifeq ($(ECO_ROUND),0)
 	@echo "== repair round left out: the routed database goes on unchanged"
 	cp $(BUILD_DIR)/5_2_route.odb $@
+else ifeq ($(ECO_ROUND),swap)
+	@echo "== repair round, clock tree swap only"
+	ECO_SWAP_ONLY=1 $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 else
 	@echo "== repair round"
 	$(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl

@@ -316,9 +316,12 @@ tool runs, by a reviewer who had no part in them.
      - serious
      - The bound's form is the one sign-off asks of asynchronous inputs, and its 1 ns is the specification's longest
        ``set_max_delay``, so the insertion must come down. The repair round takes the tree's buffers and gates to
-       SLVT, which share the LVT layouts, and reads the constraints again. The tree stage is to build the tree in
-       SLVT from the start, so that the SRAM leads are set on the final cells.
-     - Sign-off ``slack``; the repair round's lines before and after the swap
+       SLVT, which share the LVT layouts, and reads the constraints again. On the routed block's own extraction,
+       with the reference register chosen on it, the reset path read +23.1 ps before the swap (the -19.3 ps of
+       global route came with DR33) and +80.0 ps after it, the mean insertion at SS fell from 401.8 to 348.8 ps, and
+       the SRAM clocks moved 45 to 52 ps earlier, so their leads grew by 1 to 8 ps rather than shrinking. The tree
+       stage is to build the tree in SLVT from the start, so that the leads are set on the final cells.
+     - Sign-off ``slack``; the repair round's lines before and after the swap (runs/eco_round.rst)
    * - DR33
      - Global route reads the constraints before any wire estimate, so the port budgets take their reference register
        from timing without wires, and the final stage reads them before extraction.
@@ -346,8 +349,8 @@ tool runs, by a reviewer who had no part in them.
      - The repair round's answer to DRT-1231 (taking up the named cell's wires) has never run, and the only
        database known to raise the error was about to be overwritten by the next route.
      - serious
-     - That routed database and its SPEF are kept outside the build folder as the round's test case. A run of the
-       round on it is still to be made.
+     - That routed database and its SPEF are kept outside the build folder (``eco_case``) as the round's test case. A
+       run of the round on it is still to be made.
      - Planned: ``flow/eco.tcl`` on the kept database
    * - DR37
      - Global route keeps 8 ps of hold margin for the block inside its top, while the repair round, which makes the

@@ -162,6 +162,13 @@ puts "eco: [sta::endpoint_violation_count max] setup and [sta::endpoint_violatio
     $electrical slew and capacitance limits are broken"
 
 # Leave a clean block as it is
+# ECO_SWAP_ONLY keeps the SLVT tree and changes nothing that needs routing, for a round whose route cannot complete.
+if {[info exists ::env(ECO_SWAP_ONLY)] && $::env(ECO_SWAP_ONLY)} {
+    puts "eco: swap only, no repair"
+    write_db $build_dir/5_3_eco.odb
+    puts "eco: wrote $build_dir/5_3_eco.odb with the SLVT tree after [expr {[clock seconds] - $start}] s"
+    exit
+}
 if {!$setup_failing && !$hold_failing && !$electrical} {
     puts "eco: nothing to repair"
     write_db $build_dir/5_3_eco.odb

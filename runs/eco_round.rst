@@ -1,0 +1,60 @@
+Repair round on the routed area-shared floorplan
+================================================
+
+The repair round (``flow/eco.tcl``) runs on the routed database of the area-shared floorplan (route of commit
+``f6882ec``, runs/route_memory.rst). Since the first block, the round renames the nets that share a name with a cell,
+extracts the renamed block in a session of its own instead of reading the router's SPEF, stops on any loaded net
+without parasitics, takes the clock tree's buffers and gates to SLVT and reads the constraints again, and keeps 8 ps
+of hold margin.
+
+Parasitics
+----------
+
+The router's SPEF names 131 nets after a cell of the same name (the SRAM clock taps, buffers and repeaters, and the
+output registers whose names equal their port nets once escapes are removed). A reader takes those nets' nodes for
+the cells' pins and leaves the nets without wires, which is why the first block's round started from -114.1 ps where
+sign-off read -77.4 ps. The renamed block's own extraction leaves 636 drivers unannotated, all without a load:
+
+.. code-block:: text
+
+   eco: renamed 131 nets that shared a name with an instance
+   extract: wrote .../5_3_eco_input.spef after 61 s
+   eco: 636 lines of unannotated drivers, 0 with loads, 0 partially annotated
+
+They are the tree's 612 dummy loads (``clkload*``) and the 24 register port data bits that nothing reads. The check
+was seen to fail once: with one signal net's ``D_NET`` taken out of the SPEF, it stopped with
+``eco: drivers without parasitics: _136162_/Y``.
+
+Clock tree in SLVT
+------------------
+
+The reset pins' bound is 1 ns from the pin, and the pin's 0.5 ns input budget counts from the mean clock arrival, so
+the clock insertion and the pin's own path share about 0.5 ns (DR32). A trial session on the routed database, with
+the renamed block's extraction and the constraints read on it, timed the block before and after the swap of the
+5,002 buffers and clock gates of the tree (one was SLVT already):
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure at SS unless named
+     - tree as routed
+     - tree in SLVT
+   * - setup WNS
+     - -16.1 ps
+     - -0.7 ps
+   * - hold WNS at FF
+     - +2.1 ps
+     - +5.5 ps
+   * - reset pin into its synchronizer
+     - +23.1 ps
+     - +80.0 ps
+   * - clk_core mean arrival (min, max)
+     - 401.8 ps (378.2, 432.8)
+     - 348.8 ps (329.5, 374.4)
+   * - SRAM clock arrivals
+     - 360.4 to 424.4 ps
+     - 314.8 to 372.2 ps
+
+The SRAM clocks moved 45 to 52 ps earlier and the registers' mean 53 ps, so every lead grew by 1 to 8 ps. The
+global-route estimate had read the reset path at -19.3 ps, with its reference register chosen before any wire
+estimate (DR33).
