@@ -58,3 +58,38 @@ the renamed block's extraction and the constraints read on it, timed the block b
 The SRAM clocks moved 45 to 52 ps earlier and the registers' mean 53 ps, so every lead grew by 1 to 8 ps. The
 global-route estimate had read the reset path at -19.3 ps, with its reference register chosen before any wire
 estimate (DR33).
+
+Repair and route
+----------------
+
+With the tree in SLVT, one setup endpoint failed by 0.7 ps, and 388 pins broke their slew or capacitance limits with
+the test enables free. The round buffered 22 nets (31 buffers) and resized 7 cells, which changed 72 nets. It took up
+the wires of 380 nets (those and the nets of 114 unchanged cells beside a new, resized or moved cell) and routed them
+again on 8 threads:
+
+.. code-block:: text
+
+   eco: 1 setup and 0 hold endpoints fail, 388 slew and capacitance limits are broken
+   [INFO RSZ-0038] Inserted 31 buffers in 22 nets.
+   [INFO RSZ-0051] Resized 7 instances: 1 up, 0 up match, 0 down, 6 VT
+   eco: 72 nets changed
+   eco: 114 neighbour cells, wires of 380 nets taken up
+   [ERROR DRT-1231] Pin g_lane\[3\].u_scan_lane.u_run_fifo.entry_end_id\[333\]/D does not have access point
+   eco: detailed route attempt 1 stopped: DRT-1231
+   eco: wires of 4 more nets taken up
+   [INFO DRT-0199]   Number of violations = 4167.      (17 min, 47.8 GB peak)
+   [INFO DRT-0199]   Number of violations = 1632.      (18 min)
+   [ERROR DRT-1231] Pin g_lane\[3\].u_scan_lane.u_fill_buffer.g_set\[1\].g_slot\[1\].slot_data\[173\]/SI does not have access point
+   eco: detailed route attempt 2 stopped: DRT-1231
+   eco: wires of 5 more nets taken up
+
+The first attempt stopped on a flop's data pin, the second, after two passes, on another flop's scan input, both in
+lane 3 and neither on a changed net. Taking up the neighbours' wires before the route did not prevent the error, and
+each new attempt rerouted far more than the changed nets (4,167 violations after its first pass). The third attempt
+was stopped by hand after 10 minutes, 85 minutes into the round, to leave time for the sign-off run. The cause of the
+lost access points was not found. Both cells lie in lane 3, where the tree's two longest SRAM branches run, and
+whether a repeater legalized beside them is involved was not checked. The routed database of the first block that
+raised the error, and this round's log, are kept outside the build folder as test cases.
+
+The block went on with ``ECO_ROUND=swap``: the tree in SLVT and nothing that needs routing, so the one setup endpoint
+(-0.7 ps) and the slew misses stay as routed.
