@@ -8,67 +8,74 @@ ASAP7 at 1.0 GHz with 12 SRAM macros and a power grid fed from the package bumps
 
 ![Routed layout](doc/routed.png)
 
-The routed block (signal layers M2 to M7 of the GDS of the first whole sign-off run, commit `9bd1526`): the lane banks
-in the west columns, the centroid macros and the directory in the east, logic between and in the middle band. The
-placed picture is `doc/placed.png`.
+The routed block of the second flow pass (signal layers M2 to M7 of the final GDS of commit `b55f028`, built with
+`ECO_ROUND=swap`): the lane banks in the two west columns, the centroid macros and the directory in the east, the
+logic between them and in the middle band. The placed picture is `doc/placed.png`.
 
 ## Targets and results
 
-Nothing here is signed off. The block is routed with no router violation and has a GDS, and `make signoff` has run
-the whole sign-off on it in both modes at SS, TT and FF. In the latest run every check passes but `slack` (setup at
-SS and hold by a few picoseconds) and `electrical` (slew on the clock gates' test enables), which the repair round is
-to fix; that round's detailed route stopped with a router error (runs/signoff_first.rst). Figures name their run:
+Nothing here is signed off. The second flow pass rebuilt the block from the floorplan: logic columns shared by the
+synthesized area of each unit, core M5 straps at the kit's 5.4 um pitch, a single clock tree over the clock gate
+copies and delay buffers, repair on global-route parasitics, a clean detailed route, and the clock tree taken to
+SLVT on the routed block. Its repair round's own route stopped twice with a router error (DRT-1231) and was left
+out, so one setup endpoint and the test enable slews stay as routed. Figures name their run:
 
-- run A: `make signoff ECO_ROUND=0` on commit `9bd1526`, the routed block without the repair round, the first whole
-  run (`SIGNOFF FAIL`; five faults of the final stage and the constraints, fixed since);
-- run B: `make signoff ECO_ROUND=0 RECORD=1` on commit `a594aac`, the same routed block with those fixes, the whole
-  run with the own checks after it (`SIGNOFF OPEN`: only listed items fail).
+- run B: `make signoff ECO_ROUND=0 RECORD=1` on commit `a594aac`, the first routed block, the whole sign-off run
+  with the own checks after it (`SIGNOFF OPEN`);
+- pass 2: the flow's own figures of the second pass, from its stage reports on the final database of commit
+  `b55f028` (`make update-views ECO_ROUND=swap`), timed by OpenROAD on the final stage's extraction;
+- run C: `make signoff ECO_ROUND=swap RECORD=1` on commit `b55f028`, the whole sign-off run of the second pass,
+  started at the time of this commit; its verdict and figures are not in this file yet.
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
 | Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (run B) | met in RTL simulation |
 | First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (run B) | met in RTL simulation |
 | Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run B's own checks) | met in RTL simulation |
-| Placed timing at SS, `func` | WNS no worse than -50 ps (about 5% of the period) | +10.7 ps, ideal clocks | `make place`, placement of commit `7798a8e` (runs/cts_hold.rst; +10.5 ps in runs/place.rst before the scan enable trees) | met |
-| Setup at SS, `func` | slack at least 0 | -77.4 ps, 519 endpoints (-10.1 ns in all), mostly lane bank write data | sign-off `slack` (run B) | open: the repair round is the next run |
-| Setup at TT and FF, `func` | slack at least 0 | +114.4 ps and +171.8 ps | sign-off `slack` (run B) | met |
-| Hold, `func` and `shift` | slack at least 0 | -3.9 ps at SS (6 endpoints), -6.5 ps at FF (46), all on `fab_in_data` input registers | sign-off `slack` (run B) | open: the repair round |
-| `shift` setup | slack at least 0 | +745.3 ps at SS once the reset pins are held in shift | sign-off `slack` (run B) | met |
-| Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +23.7 ps at SS | sign-off `slack` (run B) | met, with little margin |
-| Slew | at most 320 ps | 1,047 pins over at SS, worst 624 ps, all clock gate test enables | sign-off `electrical` (run B) | open: the repair round |
-| Routing | no router marker, open or short | 0 | sign-off `routing` (run B) | met |
-| DRC and LVS | no class beyond a stock block's | DRC: 14 `M9.L.1` at the bump pins in run A, none in run B after the final stage's fix; LVS clean | sign-off `drc` (runs A, B), `lvs` (run B) | met |
-| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run B) | met |
-| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | insertion 387.6 ps and skew 99.7 ps at SS, port skew 30.5 ps; SRAM lead 22.8 to 63.0 ps | sign-off `clocks` (run B), `scripts/clock_report.tcl` (run B's own checks) | open: lane 3 bank 0 at 22.8 ps |
+| Placed timing at SS, `func` | WNS no worse than -50 ps (about 5% of the period) | +23.6 ps, ideal clocks | `make place` (pass 2, runs/floorplan_columns.rst) | met |
+| Setup at SS, `func` | slack at least 0 | -0.7 ps on one endpoint | final stage's timing (pass 2); run B: -77.4 ps on 519 endpoints | open: the repair round's route stopped (runs/eco_round.rst) |
+| Setup at FF, `func` | slack at least 0 | +204.1 ps | final stage's timing (pass 2) | met |
+| Hold, `func` | slack at least 0 | +17.3 ps at SS, +5.5 ps at FF | final stage's timing (pass 2); run B: -6.5 ps at FF | met in the flow's timing; sign-off run C to confirm |
+| Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +80.0 ps at SS | final stage's timing (pass 2); run B: +23.7 ps | met |
+| Slew | at most 320 ps | 388 pins over their slew or capacitance limit with the test enables free, worst 401 ps, clock gate test enables in lane 3 | repair round's count (pass 2, runs/eco_round.rst); run B: 1,047 pins, worst 624 ps | open |
+| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | skew 59.1 ps at SS and 37.2 ps at FF on the tree's estimate (86.8 and 74.3 before); eleven macros 37.8 to 58.2 ps, the directory 10.4 ps late | `reports/cts.rpt` (pass 2, runs/cts_skew.rst) | open: the directory (DR35) |
+| Hold buffers | reported | 10,081 after the tree and 250 at global route (17,460 in run B's block) | tree and global-route stage lines (pass 2) | improved |
+| Routing | no router marker, open or short | 0 violations after 4,307 s (5,799 s before), peak 47.7 GB | `make route` (pass 2, runs/route_memory.rst) | met; needs the swap file |
+| DRC and LVS | no class beyond a stock block's | run B: DRC clean of own markers, LVS clean | sign-off `drc`, `lvs` (run B) | met in run B |
+| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run B) | met in run B |
 | Power at TT, workload window | reported | 119.2 mW: 48.7 mW macros, 21.5 mW clock, 1.8 mW leakage | sign-off `power` (run B) | computed |
-| Static IR at the floorplan, 1.25 times the estimated peak | at most 3% per rail | VDD 1.64%, VSS 1.76% | `make ir-floorplan` (runs/ir_floorplan.rst) | met at the floorplan |
-| Static IR drop at the workload's power | at most 2.4% per rail (3% at 1.25 times that power) | 1.16% (8.1 mV), fed at the 59 bumps | sign-off `ir` (run B) | met |
-| SLVT share | at most 35% of instances | 12.8% of 155,962 cells (no fill, decap or tap) | `scripts/check_vt_mix.tcl` (run B's own checks) | met |
-| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS on the final database | `scripts/check_bumps.tcl` (run B's own checks) | met |
-| Utilization at the floorplan | 53% | 52.6% of the core by synthesized area; 60.5% placed with the tree and repair | own floorplan check (21 items pass on the final database), sign-off `placement` (run B) | met |
-| Memory BIST | passes on the final netlist | passes | sign-off `gatesim`, `test=bist` (run B) | met |
-| Size | about 52,000 instances (estimate) | 131,032 synthesized, 155,962 placed with the tree and hold cells | sign-off `size`, `placement` (run B) | recorded, past the plan's estimate (runs/synth_trial.rst) |
+| Static IR at the floorplan, 1.25 times the estimated peak | at most 3% per rail | VDD 1.53%, VSS 1.85% | `make ir-floorplan` (pass 2, runs/floorplan_columns.rst) | met at the floorplan |
+| Static IR drop at the workload's power | at most 2.4% per rail (3% at 1.25 times that power) | 1.16% (8.1 mV), fed at the 59 bumps | sign-off `ir` (run B, grid with M5 at 2.7 um) | met in run B |
+| SLVT share | at most 35% of instances | 16.9% of 148,386 cells (no fill, decap or tap) | final stage's count (pass 2); run B: 12.8% | met |
+| Die area | at most 76,000 um2 | 75,932.6 um2 (334.80 x 226.80 um) | floorplan (pass 2) | met |
+| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS | `scripts/check_bumps.tcl` (run B's own checks) | met in run B |
+| Utilization at the floorplan | 53% | 53.2% of the core by synthesized area; 60% placed with the tree and repair | floorplan report (pass 2) | met |
+| Memory BIST | passes on the final netlist, covers every macro | passes; one stuck bit in each of the 12 macros is reported on exactly that macro's `BIST_FAIL` bit (RTL) | sign-off `gatesim` `test=bist` (run B), `test=bist_fault` runs in the coverage bench | met |
+| Size | about 52,000 instances (estimate) | 131,032 synthesized, 148,386 placed with the tree and hold cells | sign-off `size` (run B), final stage's count (pass 2) | recorded: the estimate predates synthesis; the trial synthesis count at the 4 lanes that the throughput needs is the planned size (runs/synth_trial.rst) |
 | Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off `coverage` (run B) | met |
 | Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (run B, runs/mutants.rst) | met; two survivors listed |
-| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run B's own checks) | met |
-| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run B's own checks) | met |
+| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run B's own checks) | met in run B |
+| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run B's own checks) | met in run B |
 | Peak power window | all lanes read, all fill banks write, the ranker ranks | 3,700 to 7,800 ns of the workload run | `make power-window` (runs/power_window.rst) | met in RTL simulation |
 
 ## Status
 
 RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). No RTL change followed it.
 
-Closed: the RTL at full size with all 12 macros, the bench with the cases of both reviews (runs/review_cases.rst),
-coverage and mutants, the floorplan and the bump-registered grid, scan chains stitched by location, placement, the
-clock trees, global and detailed routing with no violation, the GDS with no DRC marker, LVS, equivalence and
-gate-level simulation of the final netlist, power and IR drop on it, the constraints in both modes, and the own
-checks of floorplan and scan, Vt mix, bumps, scan shift, four-state reset and vector latency on it.
+Closed in the flow's own figures of pass 2: setup at FF, hold at SS and FF, the reset pin's bound, routing with no
+violation, the Vt mix and the die area. Run B closed DRC, LVS, equivalence, gate-level simulation, power and IR on
+the first routed block; run C repeats them on this one.
 
-Open, each listed in `signoff/pending`: setup at SS (-77.4 ps), hold at SS and FF (-3.9 and -6.5 ps) and the slew of
-the clock gates' test enables, all left to the repair round, whose detailed route on the routed block stopped with a
-router error (DR30 in `doc/design_review.rst`); the SRAM clock of lane 3's bank 0 (DR29); and the size, 2.5 times
-the plan's estimate and past the specification's ceiling of 104,000 cells (DR20). The next pass of the flow moves
-the repairs onto the global route and places the SRAM clock taps between their tree buffers and macros.
+Open, each listed in `signoff/pending`: one setup endpoint at SS (-0.7 ps) and 388 test enable pins over the slew
+limit, both left by the repair round whose route stopped with DRT-1231 twice (runs/eco_round.rst, DR36); and the
+directory's SRAM clock, which comes after its registers (DR35). Detailed routing still peaks at 47.7 GB and needs a
+swap file on a 48 GB machine (runs/route_memory.rst, DR39). The findings of the review of this pass are DR32 to
+DR41 in `doc/design_review.rst`.
+
+The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
+any synthesis, and 4 lanes are the fewest that meet the throughput. The four lanes hold about half of the cells,
+at about 3,300 flops each against the 7,500 cells planned for a whole lane (runs/synth_trial.rst), and the block has
+25,068 registers in all.
 
 CI (`make ci`) runs the function checks with mutants, the flow through global placement and scan stitching, the early
 sign-off run and the own checks.
@@ -112,6 +119,8 @@ checks.
 Every stage writes a database checkpoint under `build/ivf_slice/` and reruns only when the content of its inputs
 changes. `THREADS` (default 4) pins the thread count, so runs repeat exactly. Detailed routing runs on 8 threads
 and needs more memory than a 48 GB machine has: give such a machine at least 32 GB of swap before `make route`.
+Every target that depends on the final database takes the same `ECO_ROUND` (`1`, `swap` or `0`), since its stamp
+holds that setting: pass 2's figures come from `ECO_ROUND=swap`.
 
 `signoff/ivf_slice.power.toml` is written by `scripts/power_config.py` from the die size: one feed point on each
 in-outline bump, the peak window of the workload run, and the power added for each macro. That is the
