@@ -93,3 +93,12 @@ raised the error, and this round's log, are kept outside the build folder as tes
 
 The block went on with ``ECO_ROUND=swap``: the tree in SLVT and nothing that needs routing, so the one setup endpoint
 (-0.7 ps) and the slew misses stay as routed.
+
+Left for the next round
+-----------------------
+
+Run C (runs/signoff_second.rst) found the one setup endpoint at -0.7 ps (``schedule_phase[0]/QN`` to
+``bcast_chunk0[133]/D``) and 345 clock gate test enables over the slew limit at SS, worst 401 ps, all in lane 3's run
+FIFO and fill buffer. A threshold swap needs no routing, and ``repair_timing -sequence`` can limit the repair to it,
+which the setup endpoint should need. The test enable trees need buffers, and so a route that completes. Neither was
+run in this pass.

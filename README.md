@@ -17,60 +17,62 @@ logic between them and in the middle band. The placed picture is `doc/placed.png
 Nothing here is signed off. The second flow pass rebuilt the block from the floorplan: logic columns shared by the
 synthesized area of each unit, core M5 straps at the kit's 5.4 um pitch, a single clock tree over the clock gate
 copies and delay buffers, repair on global-route parasitics, a clean detailed route, and the clock tree taken to
-SLVT on the routed block. Its repair round's own route stopped twice with a router error (DRT-1231) and was left
-out, so one setup endpoint and the test enable slews stay as routed. Figures name their run:
+SLVT on the routed block. The repair round's own route stopped twice with a router error (DRT-1231) and was left
+out, so one setup endpoint and the test enable slews stay as routed. Its whole sign-off run gives `SIGNOFF OPEN`:
+27 checks pass, and `slack` and `electrical` fail only on listed items. Figures name their run:
 
-- run B: `make signoff ECO_ROUND=0 RECORD=1` on commit `a594aac`, the first routed block, the whole sign-off run
-  with the own checks after it (`SIGNOFF OPEN`);
-- pass 2: the flow's own figures of the second pass, from its stage reports on the final database of commit
-  `b55f028` (`make update-views ECO_ROUND=swap`), timed by OpenROAD on the final stage's extraction;
-- run C: `make signoff ECO_ROUND=swap RECORD=1` on commit `b55f028`, the whole sign-off run of the second pass,
-  started at the time of this commit; its verdict and figures are not in this file yet.
+- run B: `make signoff ECO_ROUND=0 RECORD=1` on commit `a594aac`, the first routed block (`SIGNOFF OPEN`);
+- run C: `make signoff ECO_ROUND=swap RECORD=1` on commit `b55f028`, the second pass, the whole sign-off run with the
+  own checks after it (`SIGNOFF OPEN`, runs/signoff_second.rst);
+- pass 2: the stage reports of the flow run behind run C (placement, tree, global and detailed route).
 
 | target | limit | measured | source | state |
 |---|---|---|---|---|
-| Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (run B) | met in RTL simulation |
-| First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (run B) | met in RTL simulation |
-| Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run B's own checks) | met in RTL simulation |
+| Throughput, sustained workload | at least 666 vectors per kilocycle | 666.4 | bench `test=workload`, fabric latency 450 cycles (run C) | met in RTL simulation |
+| First result after a query's final list beat | at most 24 cycles | 21 | bench `test=workload` and `test=latency` (run C) | met in RTL simulation |
+| Vector distance into the top-k after its completing beat | at most 20 cycles | 16 | `make latency` (own monitor, run C's own checks) | met in RTL simulation |
 | Placed timing at SS, `func` | WNS no worse than -50 ps (about 5% of the period) | +23.6 ps, ideal clocks | `make place` (pass 2, runs/floorplan_columns.rst) | met |
-| Setup at SS, `func` | slack at least 0 | -0.7 ps on one endpoint | final stage's timing (pass 2); run B: -77.4 ps on 519 endpoints | open: the repair round's route stopped (runs/eco_round.rst) |
-| Setup at FF, `func` | slack at least 0 | +204.1 ps | final stage's timing (pass 2) | met |
-| Hold, `func` | slack at least 0 | +17.3 ps at SS, +5.5 ps at FF | final stage's timing (pass 2); run B: -6.5 ps at FF | met in the flow's timing; sign-off run C to confirm |
-| Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +80.0 ps at SS | final stage's timing (pass 2); run B: +23.7 ps | met |
-| Slew | at most 320 ps | 388 pins over their slew or capacitance limit with the test enables free, worst 401 ps, clock gate test enables in lane 3 | repair round's count (pass 2, runs/eco_round.rst); run B: 1,047 pins, worst 624 ps | open |
-| Clock tree | SRAM clocks 50 +- 15 ps ahead of their registers at SS | skew 59.1 ps at SS and 37.2 ps at FF on the tree's estimate (86.8 and 74.3 before); eleven macros 37.8 to 58.2 ps, the directory 10.4 ps late | `reports/cts.rpt` (pass 2, runs/cts_skew.rst) | open: the directory (DR35) |
-| Hold buffers | reported | 10,081 after the tree and 250 at global route (17,460 in run B's block) | tree and global-route stage lines (pass 2) | improved |
-| Routing | no router marker, open or short | 0 violations after 4,307 s (5,799 s before), peak 47.7 GB | `make route` (pass 2, runs/route_memory.rst) | met; needs the swap file |
-| DRC and LVS | no class beyond a stock block's | run B: DRC clean of own markers, LVS clean | sign-off `drc`, `lvs` (run B) | met in run B |
-| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run B) | met in run B |
-| Power at TT, workload window | reported | 119.2 mW: 48.7 mW macros, 21.5 mW clock, 1.8 mW leakage | sign-off `power` (run B) | computed |
+| Setup at SS, `func` | slack at least 0 | -0.7 ps on 1 of 55,254 endpoints (run B: -77.4 ps on 519) | sign-off `slack` (run C) | open: the repair round's route stopped (runs/eco_round.rst) |
+| Setup at TT and FF, `func`; setup in `shift` | slack at least 0 | +148.8 ps, +204.3 ps; +652.3 ps at SS | sign-off `slack` (run C) | met |
+| Hold, `func` and `shift` | slack at least 0 | +17.3 ps at SS, +12.5 ps at TT, +5.5 ps at FF (run B: -6.5 ps at FF) | sign-off `slack` (run C) | met |
+| Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +80.0 ps at SS (run B: +23.7 ps) | final stage's timing (pass 2), sign-off `slack` passes the path (run C) | met |
+| Slew | at most 320 ps | 345 pins over at SS, worst 401 ps, clock gate test enables in lane 3 (run B: 1,047, worst 624 ps) | sign-off `electrical` (run C) | open |
+| Clock tree | a built tree, with port registers near the mean arrival (sign-off `clocks`) | insertion 348.8 ps at SS and 230.8 ps at FF, skew 44.9 ps (run B: 99.7), port skew 25.6 ps (run B: 30.5) | sign-off `clocks` (run C) | met |
+| SRAM clock lead | 50 +- 15 ps ahead of their registers at SS | eleven macros 37.8 to 58.2 ps on the tree's estimate, the directory 10.4 ps late | `reports/cts.rpt` (pass 2), `scripts/clock_report.tcl` (run C's own checks) | open: the directory (DR35) |
+| Hold buffers | reported | 10,081 after the tree and 250 at global route (17,460 in run B's block) | tree and global-route stage lines (pass 2) | reported |
+| Routing | no router marker, open or short | 0 after 4,307 s (5,799 s before), peak 47.7 GB | sign-off `routing` (run C), `make route` (runs/route_memory.rst) | met; routing needs the swap file |
+| DRC and LVS | no class beyond a stock block's | no marker outside the stock classes; LVS clean | sign-off `drc`, `lvs` (run C) | met |
+| Equivalence, gate-level simulation | pass | pass on the final netlist | sign-off `equiv`, `gatesim` (run C) | met |
+| Power at TT, workload window | reported | 120.5 mW: 48.6 mW macros, 23.9 mW clock, 2.0 mW leakage | sign-off `power` (run C) | computed |
 | Static IR at the floorplan, 1.25 times the estimated peak | at most 3% per rail | VDD 1.53%, VSS 1.85% | `make ir-floorplan` (pass 2, runs/floorplan_columns.rst) | met at the floorplan |
-| Static IR drop at the workload's power | at most 2.4% per rail (3% at 1.25 times that power) | 1.16% (8.1 mV), fed at the 59 bumps | sign-off `ir` (run B, grid with M5 at 2.7 um) | met in run B |
-| SLVT share | at most 35% of instances | 16.9% of 148,386 cells (no fill, decap or tap) | final stage's count (pass 2); run B: 12.8% | met |
-| Die area | at most 76,000 um2 | 75,932.6 um2 (334.80 x 226.80 um) | floorplan (pass 2) | met |
-| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS | `scripts/check_bumps.tcl` (run B's own checks) | met in run B |
-| Utilization at the floorplan | 53% | 53.2% of the core by synthesized area; 60% placed with the tree and repair | floorplan report (pass 2) | met |
-| Memory BIST | passes on the final netlist, covers every macro | passes; one stuck bit in each of the 12 macros is reported on exactly that macro's `BIST_FAIL` bit (RTL) | sign-off `gatesim` `test=bist` (run B), `test=bist_fault` runs in the coverage bench | met |
-| Size | about 52,000 instances (estimate) | 131,032 synthesized, 148,386 placed with the tree and hold cells | sign-off `size` (run B), final stage's count (pass 2) | recorded: the estimate predates synthesis; the trial synthesis count at the 4 lanes that the throughput needs is the planned size (runs/synth_trial.rst) |
-| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off `coverage` (run B) | met |
-| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (run B, runs/mutants.rst) | met; two survivors listed |
-| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run B's own checks) | met in run B |
-| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run B's own checks) | met in run B |
+| Static IR drop at the workload's power | at most 2.4% per rail (3% at 1.25 times that power) | 1.31% (9.2 mV), fed at the 59 bumps (run B: 1.16%) | sign-off `ir` (run C) | met |
+| SLVT share | at most 35% of instances | 16.9% of 148,386 cells (no fill, decap or tap) | `scripts/check_vt_mix.tcl` (run C's own checks) | met |
+| Die area | at most 76,000 um2 | 75,932.6 um2 (334.80 x 226.80 um) | sign-off `goals` (run C) | met |
+| Bumps on the grid | every in-outline bump on its rail | 35 of 35 VDD, 24 of 24 VSS | `scripts/check_bumps.tcl` (run C's own checks) | met |
+| Floorplan and scan targets | utilization 53%, keep-outs, pin sides, orientation, chains | all 21 items pass on the final database; 53.2% of the core by synthesized area | `scripts/check_floorplan.tcl` (run C's own checks) | met |
+| Memory BIST | passes on the final netlist, covers every macro | passes; one stuck bit in each of the 12 macros sets exactly that macro's `BIST_FAIL` bit (RTL) | sign-off `gatesim` `test=bist` (run C), `test=bist_fault` runs in the coverage bench (run C) | met |
+| Size | about 52,000 instances (estimate) | 131,032 synthesized, 148,386 placed with the tree and hold cells | sign-off `size` (run C) | recorded: see below |
+| Coverage | 90% of lines and branches | 100% lines, 99.6% branches | sign-off `coverage` (run C) | met |
+| Mutants | 26 of 30, 14 of 20 in control | 29 of 30, 19 of 20 | sign-off `mutants` (run C, runs/mutants.rst) | met; two survivors listed |
+| Four-state reset check | no control output unknown after reset | 0 unknown samples in 578 cycles on the final netlist | `scripts/reset_xcheck.sh` (run C's own checks) | met |
+| Scan shift | every chain shifts | 16 chains, 64 bits each, 0 wrong, on the final netlist | `scripts/scan_shift.sh` (run C's own checks) | met |
+| Pin map and timing model | equal the built abstract; arcs within 1 ps (setup, hold) and 20 ps (clock to output) of the database | 764 pins and 59 bumps match; 44 arcs a corner, largest difference 15.4 ps at SS and 7.2 ps at FF | `scripts/pin_map.py`, `scripts/check_timing_model.tcl` (run C's own checks) | met |
 | Peak power window | all lanes read, all fill banks write, the ranker ranks | 3,700 to 7,800 ns of the workload run | `make power-window` (runs/power_window.rst) | met in RTL simulation |
 
 ## Status
 
 RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). No RTL change followed it.
 
-Closed in the flow's own figures of pass 2: setup at FF, hold at SS and FF, the reset pin's bound, routing with no
-violation, the Vt mix and the die area. Run B closed DRC, LVS, equivalence, gate-level simulation, power and IR on
-the first routed block; run C repeats them on this one.
+Closed in run C: setup at TT and FF and in `shift`, hold in both modes at every corner, the reset pin's bound, the
+clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation, power, IR drop, the die
+area, and the own checks of floorplan and scan, Vt mix, bumps, scan shift, four-state reset, vector latency, pin
+map and timing model.
 
-Open, each listed in `signoff/pending`: one setup endpoint at SS (-0.7 ps) and 388 test enable pins over the slew
-limit, both left by the repair round whose route stopped with DRT-1231 twice (runs/eco_round.rst, DR36); and the
+Open, each listed in `signoff/pending`: one setup endpoint at SS (-0.7 ps) and 345 clock gate test enables over the
+slew limit, both left by the repair round whose route stopped with DRT-1231 twice (runs/eco_round.rst, DR36); and the
 directory's SRAM clock, which comes after its registers (DR35). Detailed routing still peaks at 47.7 GB and needs a
-swap file on a 48 GB machine (runs/route_memory.rst, DR39). The findings of the review of this pass are DR32 to
-DR41 in `doc/design_review.rst`.
+swap file on a 48 GB machine (runs/route_memory.rst, DR39). The findings of the review of this pass are DR32 to DR41
+in `doc/design_review.rst`. The IR report and the integration notes still give run B's figures.
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
 any synthesis, and 4 lanes are the fewest that meet the throughput. The four lanes hold about half of the cells,
