@@ -69,3 +69,22 @@ rose by 2.4 mW with the SLVT tree and the leakage by 0.2 mW. The drc check ran i
 windows, as in run B.
 
 The own checks that ``make signoff`` runs after the sign-off are given in the README with this run's name.
+
+Own checks
+----------
+
+``make own-checks`` after the run: the floorplan and scan check (21 items), the Vt mix (SLVT 16.9%), the bumps (35 of
+35 VDD, 24 of 24 VSS), the four-state reset check (0 unknown samples in 578 cycles), the scan shift (16 chains, 0
+wrong bits), the vector latency (16 cycles against 20), the power window (3,700 to 7,800 ns), the pin map (764 pins,
+59 bumps) and the timing model (44 arcs a corner, largest difference 15.4 ps at SS and 7.2 ps at FF) pass. The clock
+report fails on one macro:
+
+.. code-block:: text
+
+   clk_core  SS         25032      348.8    329.5    374.4     44.9      33.9      25.6
+   clk_core  FF         25032      230.8    218.0    248.7     30.7      23.6      17.9
+   u_list_prefetcher.u_directory.u_ram          SS          351.1      347.4     -3.7
+   clock_report: u_list_prefetcher.u_directory.u_ram: clock leads its registers by -3.7 ps at SS, not 50 +- 15 ps
+   clock_report: FAIL
+
+The other eleven macros lead by 36.0 to 52.0 ps at SS on the routed block (19.7 to 33.7 ps at FF).

@@ -38,7 +38,7 @@ out, so one setup endpoint and the test enable slews stay as routed. Its whole s
 | Reset pin into its synchronizer | 1 ns bound under a 0.5 ns input budget | +80.0 ps at SS (run B: +23.7 ps) | final stage's timing (pass 2), sign-off `slack` passes the path (run C) | met |
 | Slew | at most 320 ps | 345 pins over at SS, worst 401 ps, clock gate test enables in lane 3 (run B: 1,047, worst 624 ps) | sign-off `electrical` (run C) | open |
 | Clock tree | a built tree, with port registers near the mean arrival (sign-off `clocks`) | insertion 348.8 ps at SS and 230.8 ps at FF, skew 44.9 ps (run B: 99.7), port skew 25.6 ps (run B: 30.5) | sign-off `clocks` (run C) | met |
-| SRAM clock lead | 50 +- 15 ps ahead of their registers at SS | eleven macros 37.8 to 58.2 ps on the tree's estimate, the directory 10.4 ps late | `reports/cts.rpt` (pass 2), `scripts/clock_report.tcl` (run C's own checks) | open: the directory (DR35) |
+| SRAM clock lead | 50 +- 15 ps ahead of their registers at SS | eleven macros 36.0 to 52.0 ps on the routed block, the directory 3.7 ps late | `scripts/clock_report.tcl` (run C's own checks) | open: the directory (DR35) |
 | Hold buffers | reported | 10,081 after the tree and 250 at global route (17,460 in run B's block) | tree and global-route stage lines (pass 2) | reported |
 | Routing | no router marker, open or short | 0 after 4,307 s (5,799 s before), peak 47.7 GB | sign-off `routing` (run C), `make route` (runs/route_memory.rst) | met; routing needs the swap file |
 | DRC and LVS | no class beyond a stock block's | no marker outside the stock classes; LVS clean | sign-off `drc`, `lvs` (run C) | met |
@@ -65,8 +65,8 @@ RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). No RTL change 
 
 Closed in run C: setup at TT and FF and in `shift`, hold in both modes at every corner, the reset pin's bound, the
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation, power, IR drop, the die
-area, and the own checks of floorplan and scan, Vt mix, bumps, scan shift, four-state reset, vector latency, pin
-map and timing model.
+area, and the own checks of floorplan and scan, Vt mix, bumps, scan shift, four-state reset, vector latency, power
+window, pin map and timing model. The own clock report fails on the directory alone.
 
 Open, each listed in `signoff/pending`: one setup endpoint at SS (-0.7 ps) and 345 clock gate test enables over the
 slew limit, both left by the repair round whose route stopped with DRT-1231 twice (runs/eco_round.rst, DR36); and the
