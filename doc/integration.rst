@@ -105,7 +105,8 @@ the largest and smallest setup and hold values and the outputs with the largest 
 model, rise and fall, with the worst path of the database. Setup and hold must agree within 1 ps, and
 clock-to-output at the specification's 10 fF load within 20 ps. The output table is built from the output driver's
 Liberty table with a lumped load, and on the final database of run B it read 12 to 16 ps above the database at SS and
-about 7 ps above it at FF, while setup and hold agreed to 0.01 ps.
+about 7 ps above it at FF, while setup and hold agreed to 0.01 ps. On run C's database (commit ``b55f028``) the
+largest differences were 15.4 ps at SS and 7.2 ps at FF.
 
 Pins
 ----

@@ -342,8 +342,11 @@ def main():
     for rail in ("VDD", "VSS"):
         item = read_drop_item(report, rail)
         xs, ys, drop = read_voltages(signoff / "ir" / f"{rail}.voltage.csv", rail, supply)
+        # Pins within 0.01 mV of each other tie, so the check's pin need only be one of the worst
         index = int(numpy.argmax(drop))
-        if abs(drop[index] - item["mv"]) > 0.01 or abs(xs[index] - item["x"]) > 0.01 or abs(ys[index] - item["y"]) > 0.01:
+        at_item = (numpy.abs(xs - item["x"]) <= 0.01) & (numpy.abs(ys - item["y"]) <= 0.01)
+        tied = bool(numpy.any(at_item & (drop >= drop[index] - 0.01)))
+        if abs(drop[index] - item["mv"]) > 0.01 or not tied:
             fail(f"{rail}.voltage.csv gives {drop[index]:.3f} mV at ({xs[index]}, {ys[index]}), "
                  f"the ir check {item['mv']} mV at ({item['x']}, {item['y']})")
         item["mean_mv"] = float(drop.mean())

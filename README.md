@@ -72,7 +72,7 @@ Open, each listed in `signoff/pending`: one setup endpoint at SS (-0.7 ps) and 3
 slew limit, both left by the repair round whose route stopped with DRT-1231 twice (runs/eco_round.rst, DR36); and the
 directory's SRAM clock, which comes after its registers (DR35). Detailed routing still peaks at 47.7 GB and needs a
 swap file on a 48 GB machine (runs/route_memory.rst, DR39). The findings of the review of this pass are DR32 to DR41
-in `doc/design_review.rst`. The IR report and the integration notes still give run B's figures.
+in `doc/design_review.rst`. The IR report and the integration notes give run C's figures.
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
 any synthesis, and 4 lanes are the fewest that meet the throughput. The four lanes hold about half of the cells,
