@@ -249,9 +249,11 @@ What rests on estimates or was not run
   and BIST on the final netlist.
 - The DRC deck ran on a sample of windows, not on the whole die.
 - The IR drop is static and at TT only.
-- The block's own hold margin is small: +0.3 ps at FF in |run|. The block was not timed flat inside the accelerator,
-  where hold on blocks of this kind read 4 to 6 ps worse than alone; check the block's inputs against the timing
-  models' hold values at the top.
+- The block's own hold margin is small: +0.3 ps at FF in |run|. The block was not timed flat inside the accelerator.
+  What was measured is the block alone: the FF model asks the fabric inputs to hold up to 182.4 ps after
+  ``clk_core`` at the block's pin (``fab_in_data[502]``, clock insertion included), and a session with the views'
+  constraints, which leave out the ports' driving cell, reads hold at the fabric inputs at -7.5 ps at FF. Check the
+  block's inputs against the models' hold values at the top, and time the fabric inputs flat.
 
 Regenerating the figures
 ------------------------

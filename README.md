@@ -94,8 +94,11 @@ removed once that check passed. The views, the final database and every flow inp
 Weaknesses that stay open although nothing fails:
 
 - The margins are thin: +1.0 ps of setup at SS and +0.3 ps of hold at FF in run D. Global route keeps 8 ps of hold
-  for the block inside its top, and the repair round stops at 0 ps, so hold at the top, which reads 4 to 6 ps worse
-  in flat timing on blocks of this kind, may miss; the timing models give the top the block's own hold needs.
+  for the block inside its top, and the repair round stops at 0 ps. What was measured is the block alone: the FF
+  timing model asks the fabric inputs to hold up to 182.4 ps after `clk_core` at the block's pin (`fab_in_data[502]`,
+  the clock insertion included), and the views' session, whose constraints leave out the ports' driving cell, reads
+  hold at the fabric inputs at -7.5 ps at FF where sign-off, with the driving cell, reads +0.3 ps. No flat timing of
+  the block inside a top was run, so how much hold the top loses is not known.
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
 - The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block: its route stopped
