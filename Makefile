@@ -46,6 +46,13 @@ endef
 
 SIGNOFF_JOBS ?= 8
 
+# Release 1.1 (the vector count ECO): its patch, its build folder and the release 1.0 folder it starts from
+ECO_PATCH := eco/vectors.patch
+ECO_DIR := build/$(DESIGN)_eco
+ECO_SRC := $(ECO_DIR)/src
+BASE_DIR := build/$(DESIGN)
+ECO_TREE := design.json $(RTL_FILES) $(shell find tb model scripts tests -type f -not -path '*/__pycache__/*' | sort)
+
 .PHONY: signoff own-checks all synth floorplan scan pdn ir-floorplan global-place stitch repair place picture routed-picture trial-synth clean FORCE \
 	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window ir-report integration-figures
 
@@ -63,6 +70,7 @@ place: $(BUILD_DIR)/3_4_place.odb $(REPORTS)/placed.png
 picture: $(REPORTS)/placed.png
 routed-picture: $(REPORTS)/routed.png
 
+ifneq ($(ECO_MODE),1)
 # Synthesis
 $(BUILD_DIR)/1_synth.sha256: $(SYNTH_INPUTS) FORCE
 	$(call stamp,LANES=$(LANES))
@@ -153,13 +161,10 @@ DROUTE_INPUTS := flow/detail_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(OPENROAD_SETUP) constraints/func.sdc
 FINAL_INPUTS := flow/final.tcl $(OPENROAD_SETUP) constraints/func.sdc
 
-.PHONY: cts route eco final gds views update-views
+.PHONY: cts route
 
 cts: $(BUILD_DIR)/4_cts.odb
 route: $(BUILD_DIR)/5_2_route.odb
-eco: $(BUILD_DIR)/5_3_eco.odb
-final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
-gds: $(BUILD_DIR)/6_final.gds
 
 # Clock tree
 $(BUILD_DIR)/4_cts.sha256: $(BUILD_DIR)/3_4_place.odb $(CTS_INPUTS) FORCE
@@ -181,6 +186,26 @@ $(BUILD_DIR)/5_1_groute.odb: $(BUILD_DIR)/5_1_groute.sha256
 # With glibc's default, blocks of the router's workers stay in the heap after use; allocations of 1 MB and more
 # are mapped and returned instead, and the heap is trimmed above 4 MB.
 ROUTER_MALLOC := MALLOC_MMAP_THRESHOLD_=1048576 MALLOC_TRIM_THRESHOLD_=4194304
+
+# Router memory probe: the first pass of the route under a chosen allocator (runs/route_memory.rst)
+# ROUTER_ALLOC=glibc uses ROUTER_MALLOC above; ROUTER_ALLOC=jemalloc preloads the system's jemalloc with unused pages
+# returned within a second. The log and the resident-size samples go to $(LOGS)/route_memory_$(ROUTER_ALLOC).*.
+ROUTER_ALLOC ?= jemalloc
+JEMALLOC := /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+ifeq ($(ROUTER_ALLOC),jemalloc)
+PROBE_ENV := LD_PRELOAD=$(JEMALLOC) MALLOC_CONF=background_thread:true,dirty_decay_ms:1000,muzzy_decay_ms:0
+else
+PROBE_ENV := $(ROUTER_MALLOC)
+endif
+.PHONY: route-memory-probe
+route-memory-probe: $(BUILD_DIR)/5_1_groute.odb
+	@test "$(ROUTER_ALLOC)" != jemalloc || test -f $(JEMALLOC) || { echo "route-memory-probe: $(JEMALLOC) is missing"; exit 1; }
+	@mkdir -p $(LOGS)
+	$(PROBE_ENV) $(OPENROAD) -log $(LOGS)/route_memory_$(ROUTER_ALLOC).log flow/route_memory_probe.tcl & pid=$$!; \
+	    while kill -0 $$pid 2>/dev/null; do \
+	        echo "$$(date +%s) $$(ps -o rss= -p $$pid)" >> $(LOGS)/route_memory_$(ROUTER_ALLOC).rss; \
+	        sleep 30; done; wait $$pid
+	@sort -k2 -n $(LOGS)/route_memory_$(ROUTER_ALLOC).rss | tail -1 | awk '{printf "route-memory-probe: peak resident %.0f MB\n", $$2/1024}'
 
 # Detailed routing, fill and extraction for the repair round
 # The script sets 8 threads for the router itself and $(THREADS) elsewhere.
@@ -216,6 +241,77 @@ else
 	@echo "== repair round"
 	$(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 endif
+
+else
+# Release 1.1 build: the vector count ECO on the release 1.0 database
+# A recursive make with ECO_MODE=1 and BUILD_DIR=$(ECO_DIR) builds the ECO's stages in place of the block's own, so
+# that the final stage, views and checks below serve both releases. The eco target starts it.
+$(BUILD_DIR)/src.sha256: $(ECO_PATCH) $(ECO_TREE) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/design.json: $(BUILD_DIR)/src.sha256
+	@echo "== ECO sources: the release 1.0 tree with $(ECO_PATCH)"
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp -r design.json rtl tb tests model scripts $(ECO_SRC)/
+	patch -p1 -s -d $(ECO_SRC) < $(ECO_PATCH)
+	python3 -c 'import json, sys; d = json.load(open(sys.argv[1])); p = sys.argv[2] + "/"; \
+	    d["files"] = [p + f for f in d["files"]]; d["bench"]["files"] = [p + f for f in d["bench"]["files"]]; \
+	    d["model"] = p + d["model"]; json.dump(d, open(sys.argv[3], "w"), indent=2)' \
+	    $(ECO_SRC)/design.json $(ECO_SRC) $@
+
+$(addprefix $(ECO_SRC)/,$(RTL_FILES)): $(BUILD_DIR)/design.json
+
+$(BUILD_DIR)/1_synth.sha256: $(BUILD_DIR)/design.json $(addprefix $(ECO_SRC)/,$(RTL_FILES)) flow/synth.tcl FORCE
+	$(call stamp,LANES=$(LANES))
+
+$(BUILD_DIR)/1_synth.v: $(BUILD_DIR)/1_synth.sha256
+	@mkdir -p $(LOGS)
+	@echo "== synthesis of the patched RTL, LANES=$(LANES), with the release 1.0 settings"
+	cd $(ECO_SRC) && BUILD_DIR=.. LANES=$(LANES) $(YOSYS) -l ../logs/1_synth.log -c $(CURDIR)/flow/synth.tcl
+	@grep -E '^ +[0-9]+ +[0-9.E+]+ +cells$$' $(BUILD_DIR)/1_synth_stat.txt
+
+# Release 1.0 database, built by the block's own stages
+.PHONY: base-final
+base-final:
+	$(MAKE) ECO_MODE= BUILD_DIR=$(BASE_DIR) final
+
+$(BASE_DIR)/6_final.odb $(BASE_DIR)/1_synth.v: base-final
+
+# Copy the changed registers' cones into the release 1.0 database
+$(BUILD_DIR)/7_1_patch.sha256: $(BASE_DIR)/6_final.odb $(BASE_DIR)/1_synth.v $(BUILD_DIR)/1_synth.v \
+    flow/eco_patch.tcl flow/eco_cones.py $(OPENROAD_SETUP) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_1_patch.odb: $(BUILD_DIR)/7_1_patch.sha256
+	@mkdir -p $(LOGS)
+	@echo "== ECO patch"
+	$(OPENROAD) -log $(LOGS)/7_1_patch.log flow/eco_patch.tcl
+
+# Place and repair the change, and route it globally
+$(BUILD_DIR)/7_2_groute.sha256: $(BUILD_DIR)/7_1_patch.odb $(BASE_DIR)/6_final_SS.spef flow/eco_groute.tcl \
+    $(OPENROAD_SETUP) constraints/func.sdc FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_2_groute.odb: $(BUILD_DIR)/7_2_groute.sha256
+	@echo "== ECO placement, repair and global route"
+	$(OPENROAD) -log $(LOGS)/7_2_groute.log flow/eco_groute.tcl
+
+# Route the changed nets
+$(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_2_groute.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
+	@echo "== ECO detailed route"
+	$(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/7_3_droute.log flow/eco_droute.tcl
+
+endif
+
+.PHONY: eco final gds views update-views
+
+eco: $(BUILD_DIR)/5_3_eco.odb
+final: $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds
+gds: $(BUILD_DIR)/6_final.gds
 
 # Final database, DEF, netlist, SDC, parasitics and timing reports
 $(BUILD_DIR)/6_final.sha256: $(BUILD_DIR)/5_3_eco.odb $(FINAL_INPUTS) FORCE
@@ -326,15 +422,35 @@ scan-shift: $(BUILD_DIR)/scan_netlist.v
 	scripts/scan_shift.sh $< $(REPORTS)/scan_chains.txt
 
 # Whole sign-off of the final database and GDS, then the own checks
-# signoff run exits 0 on PASS, OPEN and PARTIAL and 1 on FAIL; its verdict and report stay in build/signoff/full.
+# signoff run exits 0 on PASS, OPEN and PARTIAL and 1 on FAIL; its verdict and report stay in $(SIGNOFF_OUT).
 # RECORD=1 renews runs/signoff.csv with the run's figures, to be committed after a change that moves them.
-# The own checks run whatever the verdict, and the target fails if either part failed.
+# The own checks run whatever the verdict, and the target fails if either part failed. make signoff runs release
+# 1.0 and then the ECO of release 1.1, each with its own configuration.
 FINAL_DB := $(BUILD_DIR)/6_final.odb
 FINAL_NETLIST := $(BUILD_DIR)/6_final.v
-signoff: $(FINAL_DB) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v views
-	@echo "== sign-off: whole run on $(FINAL_DB)"
+ifeq ($(ECO_MODE),1)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco.toml
+SIGNOFF_OUT := build/signoff/eco_full
+TREE := $(ECO_SRC)
+TREE_CHECKS := sh $(TREE)/scripts/vectors_wrap.sh || status=1;
+else
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+SIGNOFF_OUT := build/signoff/full
+TREE := .
+TREE_CHECKS :=
+endif
+
+.PHONY: eco-final eco-signoff eco-views eco-update-views signoff-run
+signoff:
 	status=0; \
-	signoff run signoff/$(DESIGN).toml -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out build/signoff/full 2>&1 \
+	$(MAKE) signoff-run || status=1; \
+	$(MAKE) eco-signoff || status=1; \
+	exit $$status
+
+signoff-run: $(FINAL_DB) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v views
+	@echo "== sign-off: whole run of $(SIGNOFF_CONFIG) on $(FINAL_DB)"
+	status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_JOBS) $(if $(RECORD),--record) --out $(SIGNOFF_OUT) 2>&1 \
 	    | tee $(LOGS)/signoff.log \
 	    || status=1; \
 	$(MAKE) own-checks || status=1; \
@@ -342,18 +458,35 @@ signoff: $(FINAL_DB) $(BUILD_DIR)/6_final.gds $(BUILD_DIR)/1_synth.v views
 	exit $$status
 
 own-checks: $(FINAL_DB) $(FINAL_NETLIST) views
-	@echo "== own checks on the final database, netlist and views"
+	@echo "== own checks on the final database, netlist and views of $(BUILD_DIR)"
 	status=0; \
 	python3 scripts/pin_map.py --lef $(HANDOFF)/ivf_slice.lef --sdc $(BUILD_DIR)/6_final.sdc --check doc/pin_map.rst \
 	    || status=1; \
 	$(OPENROAD) -log $(LOGS)/check_timing_model.log scripts/check_timing_model.tcl || status=1; \
 	$(MAKE) checks CHECK_DB=$(FINAL_DB) || status=1; \
-	scripts/reset_xcheck.sh $(FINAL_NETLIST) || status=1; \
-	scripts/scan_shift.sh $(FINAL_NETLIST) $(REPORTS)/scan_chains.txt || status=1; \
-	tb/run_latency.sh || status=1; \
-	tb/run_power_window.sh || status=1; \
+	$(TREE)/scripts/reset_xcheck.sh $(CURDIR)/$(FINAL_NETLIST) || status=1; \
+	$(TREE)/scripts/scan_shift.sh $(CURDIR)/$(FINAL_NETLIST) $(CURDIR)/$(REPORTS)/scan_chains.txt || status=1; \
+	$(TREE)/tb/run_latency.sh || status=1; \
+	$(TREE)/tb/run_power_window.sh || status=1; \
+	$(TREE_CHECKS) \
 	CHECK_ODB=$(FINAL_DB) $(OPENROAD) -log $(LOGS)/clock_report.log scripts/clock_report.tcl || status=1; \
 	exit $$status
+
+# Release 1.1: the ECO's database, views and sign-off
+ECO_MAKE := $(MAKE) ECO_MODE=1 BUILD_DIR=$(ECO_DIR)
+eco-final:
+	$(ECO_MAKE) final views
+
+eco-signoff:
+	$(ECO_MAKE) signoff-run
+
+eco-views:
+	$(ECO_MAKE) views
+
+eco-update-views:
+	$(ECO_MAKE) views
+	@mkdir -p views/1.1
+	cp $(addprefix $(ECO_DIR)/handoff/,$(VIEW_FILES)) views/1.1/
 
 # IR report figures and drop map from a whole sign-off run and the final database
 # SIGNOFF_RUN names the run in the report, for example SIGNOFF_RUN="run C, commit 1234abc".
@@ -389,6 +522,11 @@ ci-function:
 	@echo "== sign-off: lock, design, bench, coverage, mutants; four-state reset check"
 	signoff run signoff/$(DESIGN).toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/ci_function
 	scripts/reset_xcheck.sh
+	@echo "== release 1.1: sign-off function checks of the patched tree, and the VECTORS wrap simulation"
+	$(MAKE) ECO_MODE=1 BUILD_DIR=$(ECO_DIR) $(ECO_DIR)/design.json
+	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
+	    --out build/signoff/ci_eco_function
+	sh $(ECO_SRC)/scripts/vectors_wrap.sh
 
 ci-flow: $(BUILD_DIR)/3_2_stitch.odb
 

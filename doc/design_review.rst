@@ -428,3 +428,84 @@ tool runs, by a reviewer who had no part in them.
      - The rows are added.
      - runs/index.rst, with the rows of pass 2, pass 3 and run D. The tree stage's log of run C was not kept
        (runs/third_pass.rst, section Clock tree).
+
+Review of the vector count ECO
+------------------------------
+
+The change of release 1.1 (the ``VECTORS`` register, made as a functional ECO on the release 1.0 database) was
+reviewed before its patch was written, against the requirements, the 1.0 RTL and the proposed specification text.
+The counter alone was synthesized and timed at SS for the review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - V1
+     - The wrap test forced the counter by a hierarchical path. The sign-off bench may not reach inside the design,
+       the path does not exist in the netlists, an RTL-only extra bench does not count at a release, and the wrap
+       takes 6.4e9 cycles at the ports.
+     - serious
+     - No preset. The bench checks the count in its existing runs, and a separate simulation of ``cfg_regs`` alone
+       counts through 2^32 + 16 increments. The upper bits rest on that simulation and on the equivalence proof.
+     - ``scripts/vectors_wrap.sh`` in the patched tree (CI and the ECO's own checks); sign-off ``equiv`` of the ECO
+   * - V2
+     - The proposal said the count is 0 during a core reset. A read performed in the cycle before the synchronized
+       reset rises returns the full count, acknowledged during the reset, and the outcome depends on the phase of
+       the clocks. No rule tied a read's value to pin events.
+     - serious
+     - The interface gives the read window at the pins (one ``clk_core`` edge between the sampling of ``cfg_req`` and
+       the rise of ``cfg_ack``) and allows either a count from at most 3 cycles after ``rst_core_n`` falls or one
+       from after the reset.
+     - ``test=core_reset`` with a read raised 3 ``clk_cfg`` cycles before the reset; ``test=workload`` with 44 reads
+       checked against pin-event windows
+   * - V3
+     - An acknowledge can still rise, with valid data, in the first 2 ``clk_cfg`` edges after ``rst_cfg_n`` falls,
+       which the proposal called abandoned.
+     - minor
+     - The interface states the 2-cycle window.
+     - ``test=cfg_reset``, reads in flight with the pin falling 0 to 3 cycles before the acknowledge
+   * - V4
+     - After a ``LENGTH`` error the vectors already delivered are still scored, so the count grows without results.
+     - minor
+     - Stated in the interface. The count keeps no defined relation to the results until a core reset.
+     - ``test=protocol``, a read in the fatal state checked for its window only
+   * - V5
+     - The wrap period was not stated.
+     - minor
+     - 4.29 s at one vector a cycle, 6.44 s at the sustained rate; read at least every 4 s and take differences
+       modulo 2^32.
+     - Interface text
+   * - V6
+     - The registers test used 0x07 as an unlisted index and passed only because no vector had been scored.
+     - minor
+     - Unlisted indices 0x08, 0x10, 0x80 and 0xFF; ``VECTORS`` joins the reset-value and write-ignored checks.
+     - ``test=registers``
+   * - V7
+     - No run scores more than about 2^14 vectors, so bits 15 to 31 and the 20 rewired ports never rise in any bench
+       or gate-level run.
+     - minor
+     - Bench coverage is not claimed for them. The wrap simulation and ``equiv`` cover them.
+     - Sign-off ``equiv`` of the ECO; the mutant record
+   * - V8
+     - The inherited sign-off configuration allowed ``cfg_rdata[31:12]`` as constant outputs, which would hide a port
+       left on its tie, and its frozen checks and record need the ECO's own entries.
+     - minor
+     - The ECO's configuration drops that allowance and has its own ``[frozen]`` table, targets and record rows.
+     - Sign-off of the ECO's configuration
+   * - V9
+     - No ``clk_cfg`` leaf lies near the ``cfg_rdata[31:12]`` pins, 45 to 100 um from any ``clk_cfg`` flop.
+     - minor
+     - The new ``cfg_rdata`` and ``reg_rdata`` flops stand with their 12 release 1.0 bits and share those bits' clock
+       leaves. The ports keep their 1.0 buffers, whose inputs move from the tie cells to the new cones.
+     - Sign-off ``clocks`` and ``slack`` of the ECO
+   * - V10
+     - The scan chain list records each flop's inversion by its position, so splicing flops into a chain moves every
+       later position.
+     - minor
+     - The ECO traces the chains again from ``scan_in`` in the patched database and writes the list anew.
+     - ``scripts/scan_shift.sh`` on the ECO's final netlist

@@ -344,6 +344,22 @@ unlisted index returns 0 and a write to one is ignored.
      - RO
      - 0
      - One bit a macro: [0] to [2] centroid macros 0 to 2, [3] the directory, [4+2L+B] bank B of lane L
+   * - 0x07
+     - ``VECTORS``
+     - RO
+     - 0
+     - [31:0] vectors scored since the end of the last core reset, modulo 2^32 (from release 1.1; release 1.0
+       reads 0 here)
+
+``VECTORS`` counts every vector whose distance entered the top-k queue, one for each vector of each list that a
+query scanned. The single result beat of a query that scanned no vector counts nothing. At most one vector is
+scored a cycle, so the count can wrap after 2^32 cycles of ``clk_core`` (4.29 s), or after 6.44 s at the sustained
+rate. Read it at least every 4 s and take the difference of two reads modulo 2^32.
+
+A read of ``VECTORS`` returns the count at one rising edge of ``clk_core`` that lies between the ``clk_cfg`` edge
+that samples ``cfg_req`` high and the rise of ``cfg_ack``. All 32 bits come from that one edge. After a ``LENGTH``
+error the vectors already delivered may still be scored, so the count may grow for a while after ``FATAL`` is set
+and keeps no defined relation to the results until a core reset.
 
 ``IDLE`` is high when no query holds a slot, no list read is outstanding, the lanes are empty and no result waits.
 ``ERROR`` bits are set by the events below and cleared by writing 1.
@@ -398,6 +414,13 @@ Resets
 slice. Hold a reset low for at least 4 cycles of its clock, with the clock running. The logic behind it leaves reset
 within 5 cycles of the rising edge of the reset pin.
 
+During a ``clk_cfg`` reset ``clk_core`` must run at its functional rate, because the register front end's
+handshake is brought back to rest by the core within the reset's 4 cycles of ``clk_cfg``.
+
+With ``test_mode`` = 1 and ``scan_en`` = 0 the register port works as in functional use, except that each reset
+takes effect at the first rising edge of its clock that sees its pin low and ends at the first that sees it high,
+because ``test_mode`` takes the resets straight from the pins.
+
 At power-up, assert both resets together and release ``rst_core_n`` no earlier than ``rst_cfg_n``, after at least 4
 cycles of ``clk_cfg``. The register front end powers up in an unknown state, and only its own reset clears a request
 that it may hold, so a core released earlier could perform that request as a write.
@@ -410,8 +433,16 @@ request or result is issued, and the fabric returns to three query credits. A tr
 A register access waits for its acknowledge while the core is in reset. A write that is still waiting when the core
 reset ends takes effect after the reset, and a write acknowledged before the core reset asserted is undone by it.
 
-A ``clk_cfg`` reset alone leaves the search running and the registers as they are. ``cfg_ack`` is low during it, and
-a request raised during it or in the first cycle after it is served once the slice is ready. A write whose request was
+A core reset clears ``VECTORS``. A read of ``VECTORS`` whose request is up when ``rst_core_n`` falls returns either a
+count from at most 3 cycles of ``clk_core`` after the fall or a count from after the reset, and you should treat it as
+either. A read whose request is raised during the core reset or in the first cycle after it returns the count since
+the reset, which is 0 until the first vector is scored.
+
+A ``clk_cfg`` reset alone leaves the search running and the registers as they are, and ``VECTORS`` counts on
+through it. ``cfg_ack`` is low during it, apart from an acknowledge that rises within 2 cycles of ``clk_cfg`` after
+``rst_cfg_n`` falls, which still delivers valid read data. A read whose acknowledge has not risen by then is
+abandoned, and you must raise it again. A request raised during the reset or in the first cycle after it is served
+once the slice is ready. A write whose request was
 raised at least four ``clk_cfg`` cycles before ``rst_cfg_n`` fell takes effect; a write raised later may or may not
 take effect.
 

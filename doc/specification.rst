@@ -782,6 +782,34 @@ Sizes and margins
      - Sum of the unit estimates
      - About 54,000 against a ceiling of 104,000
 
+Vector count (release 1.1)
+--------------------------
+
+Release 1.1 adds the read-only register ``VECTORS`` (interface.rst, section Registers) so that the accelerator's
+driver can share queries between the slices by the vectors each has scored. It is made as a functional ECO on the
+routed database of release 1.0. The 1.0 RTL and scripts are kept, and the change to the RTL and the testbench is a
+patch in ``eco/`` that the build applies to a copy.
+
+``cfg_regs`` holds a 32-bit counter in ``clk_core`` that the synchronized core reset clears and that adds one in
+every cycle in which a candidate enters the top-k queue (``topk_valid`` and ``topk_ready``). The merge passes one
+candidate for each scanned vector, and a query that scanned no vector passes none. The counter is written as an
+addition of that one-bit increment, so synthesis infers no clock gate and the ECO adds none to the tree. A 32-bit
+increment takes about 243 ps at SS, so the counter needs no pipeline.
+
+A read takes the counter into ``reg_rdata`` in the cycle that performs the access, and ``cfg_rdata`` takes all 32
+bits in one ``clk_cfg`` cycle under the synchronized acknowledge, by the existing read data crossing. A read can
+therefore never return a torn count. In 1.0 bits 31:12 of ``reg_rdata`` and ``cfg_rdata`` were constant and
+synthesis removed their flops, so the ECO adds 72 flops: the 32 counter bits and bits 31:12 of ``reg_rdata`` in
+``clk_core``, and bits 31:12 of ``cfg_rdata`` in ``clk_cfg``. No port is added. The ``cfg_rdata`` flops stand with the
+12 existing ones on the ``clk_cfg`` leaves in the north, and the output ports keep their 1.0 buffers, whose inputs
+move from the tie cells to the new flops. Every new flop is a scan flop on a chain of its own clock, so chain 15
+grows by 20 and the core chains nearest the counter and ``reg_rdata`` take the other 52.
+
+The bench reads ``VECTORS`` in the workload run, in both reset runs and in the registers run. No bench run scores
+more than about 2^14 vectors, and the bench cannot reach inside the design to preset the count, so the upper bits and
+the wrap are seen only by a separate simulation of ``cfg_regs`` alone, which counts through 2^32 + 16 increments, and
+by the sign-off equivalence proof of the final netlist against the patched RTL.
+
 Verification
 ------------
 

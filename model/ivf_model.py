@@ -97,3 +97,9 @@ def search(query, tag, nprobe, centroids, directory):
     results = [(result_word(distance, vector_id, tag), number == len(kept) - 1)
                for number, (distance, vector_id) in enumerate(kept)]
     return QueryResult(probed, len(candidates), beats, results)
+
+
+def vector_count(outcomes):
+    """VECTORS after the queries of outcomes are searched from a core reset: every vector of every probed list,
+    modulo 2^32."""
+    return sum(outcome.vectors for outcome in outcomes) % (1 << 32)

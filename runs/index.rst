@@ -239,3 +239,33 @@ what followed.
      - 0 outside the stock classes
      - 75,932.6 die
      - third_pass.rst
+   * - Router memory probe, first pass of the 1.0 route with jemalloc
+     - ``a8940e3``
+     - first pass of detailed route, peak 46,041 MB (glibc 47,835 MB)
+     - \-
+     - \-
+     - \-
+     - \-
+     - 31,170 router violations after the pass
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO: patch, placement, repair, global route
+     - working tree after ``a8940e3``
+     - global route of the ECO
+     - +11.8 (rewired nets without wires)
+     - 0
+     - +9.0 at FF
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO: detailed route
+     - working tree after ``a8940e3``
+     - failed: DRT-1231, then 356 violations and open nets after 7,135 s
+     - \-
+     - \-
+     - \-
+     - \-
+     - 356 router violations
+     - \-
+     - eco_vectors.rst

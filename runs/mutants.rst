@@ -53,3 +53,54 @@ now hold codes near zero, so the vectors at every lane's head are its nearest. T
 coverage is 100% of lines and 99.6% of branches. The same mutant on lanes 1 to 3 alone would not be caught, because
 only lane 0's credit binds alone in this run.
 
+
+Test-mode register-port reset and the run FIFO gate
+----------------------------------------------------
+
+Survivor 25 turned out to be wider than its label. The net that the mutant names, ``u_cfg_bridge.u_ack_sync.rst``,
+is the whole ``clk_cfg`` reset after synthesis, so with ``test_mode`` = 1 the mutant leaves the register front end
+out of reset altogether. No run set ``test_mode``, which is why it survived. ``test=cfg_reset`` now ends its
+``clk_cfg`` resets with three more in test mode (``scan_en`` = 0), in mid-traffic with query 1 still scanned and the
+core reset pin high. Because ``test_mode`` takes the reset straight from the pin, the run expects ``cfg_ack`` low from
+the first ``clk_cfg`` edge that sees ``rst_cfg_n`` low, with a write of ``NPROBE`` raised five cycles before the pin
+fell. A read of ``CTRL`` raised during the reset and a read of ``NPROBE`` raised in the first cycle after a second
+reset must both be served with ``RUN`` = 1 and ``NPROBE`` = 12. Then ``STATUS`` must show the search still running and
+``ERROR`` must read 0. The mutant fails the first check:
+
+.. code-block:: text
+
+   [3938] ERROR: cfg_ack high 1 clk_cfg edges into the test-mode reset
+   BENCH FAIL: cfg_ack high 1 clk_cfg edges into the test-mode reset (cfg_reset, cycle 3938)
+
+Survivor 104 changes nothing at the ports, so it is left as it is. The 16 entry registers of the run FIFO
+(``stored_end``, ``stored_end_id``) have no reset. A core reset clears ``valid``, and an entry becomes valid again only
+at a push, which clocks the entry through its gate in that same cycle. So an entry is read into ``head_end`` and
+``head_end_id`` with ``head_valid`` high only after it has been rewritten. The scan lane uses those two fields only
+through ``run_pop = head_valid && head_passed``, through ``start``, which needs ``head_valid``, and through
+``vector_id``, which is loaded only on ``start``. Without the reset term, entry 9 keeps its last run, or X after
+power-up, until its next push. This is never observed, also in four-state simulation, because ``head_valid`` is 0
+there. Note that the reset term clears no X anyway, since ``run_first_vector`` and ``run_first_id`` have no reset
+either. A proof with SymbiYosys (``abc pdr``, ``multiclock on``, a latch model of the kit's ICG) on a miter of
+``run_fifo`` and its mutant, with free inputs including ``rst``, ``scan_en`` and ``pop`` and a reset in the first cycle,
+showed that ``head_valid`` and ``head_seq`` are always equal, and that ``head_end`` and ``head_end_id`` are equal
+whenever ``head_valid`` is high (PASS in 66 s). Without the ``head_valid`` condition the miter fails within two
+steps, so the proof is not vacuous. The only effect of the term is clock power during a reset.
+
+``signoff run --only lock,design,bench,mutants -j 4`` on the working tree gave lock, design, bench (15 of 15) and
+mutants PASS, with the mutants check taking 435 s:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Run D, release 1.0
+     - With the test-mode resets
+   * - All modules
+     - 29 of 30 (survivor 25)
+     - 30 of 30
+   * - Control logic
+     - 19 of 20 (survivor 104)
+     - 19 of 20 (survivor 104)
+
+Mutant 9 is still replaced as proved equivalent. The ``cfg_reset`` run takes 0.25 s. Coverage was not run again, and
+the ``reset_sync`` exclusion is unchanged even though the bypass is now exercised.

@@ -1285,6 +1285,64 @@ module ivf_slice_tb;
     rst_cfg_n = 1'b1;
   endtask
 
+  // A clk_cfg reset in test mode takes rst_cfg_n straight from the pin, so the register front end is in reset from
+  // the first clk_cfg edge that sees the pin low. The core reset pin stays high, so the search must go on.
+  task automatic cfg_reset_in_test_mode();
+    logic [31:0] value;
+    test_mode = 1'b1;
+    note("test_mode = 1, scan_en = 0");
+
+    // write raised five cycles before the pin falls
+    raise_cfg_request(1'b1, REG_NPROBE, 32'd12);
+    repeat (5) cfg_cycle();
+    #(0.7);
+    rst_cfg_n = 1'b0;
+    for (int edges = 1; edges <= 8; edges++) begin
+      @(posedge clk_cfg);
+      #(0.1);
+      if (cfg_ack !== 1'b0) fail($sformatf("cfg_ack high %0d clk_cfg edges into the test-mode reset", edges));
+      cfg_req = 1'b0;
+    end
+
+    // read raised during the reset
+    cfg_write = 1'b0;
+    cfg_addr = REG_CTRL;
+    cfg_req = 1'b1;
+    cfg_cycle();
+    #(0.9);
+    rst_cfg_n = 1'b1;
+    note("test-mode clk_cfg reset in mid-access, write of NPROBE 12 raised 5 cycles before it");
+    cfg_wait_ack(1'b1, "no cfg_ack for the read raised during the test-mode clk_cfg reset");
+    value = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_cycle();
+    cfg_wait_ack(1'b0, "cfg_ack did not fall after the request fell");
+    if (value[0] !== 1'b1) fail("CTRL reads RUN = 0 when raised during the test-mode clk_cfg reset");
+
+    // read raised in the first cycle after a second reset
+    #(0.7);
+    rst_cfg_n = 1'b0;
+    repeat (6) cfg_cycle();
+    #(0.9);
+    rst_cfg_n = 1'b1;
+    raise_cfg_request(1'b0, REG_NPROBE, 32'h0);
+    cfg_cycle();
+    cfg_wait_ack(1'b1, "no cfg_ack for the read raised in the first cycle after the test-mode clk_cfg reset");
+    value = cfg_rdata;
+    cfg_req = 1'b0;
+    cfg_cycle();
+    cfg_wait_ack(1'b0, "cfg_ack did not fall after the request fell");
+    if (value[7:0] != 8'd12) begin
+      fail($sformatf("NPROBE reads %0d after the test-mode clk_cfg reset, expected 12", value[7:0]));
+    end
+
+    // check the core side
+    test_mode = 1'b0;
+    expect_register(REG_STATUS, STATUS_IDLE, 32'h0, "STATUS after the test-mode clk_cfg resets");
+    expect_register(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after the test-mode clk_cfg resets");
+    note("test-mode clk_cfg resets left RUN set, the search running and NPROBE at 12");
+  endtask
+
   task automatic test_cfg_reset();
     logic [31:0] value;
     start(150);
@@ -1345,6 +1403,7 @@ module ivf_slice_tb;
       end
       note("read raised during the clk_cfg reset served after it");
     end
+    cfg_reset_in_test_mode();
     if (query_done[1]) fail("query 1 ended before the NPROBE writes, test is void");
     cfg_write_register(REG_NPROBE, 32'd5);
     current_nprobe = 5;

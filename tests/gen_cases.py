@@ -300,9 +300,11 @@ class Case:
         meta = [f"{len(self.tables) << 32 | len(self.queries):020x}"]
         expected = []
         queries = []
+        outcomes = []
         for dims, tag, nprobe, table in self.queries:
             centroids, entries = self.tables[table - 1] if table else (CENTROIDS, directory)
             outcome = model.search(dims, tag, nprobe, centroids, entries)
+            outcomes.append(outcome)
             word = 0
             for d, value in enumerate(dims):
                 word |= (value & 0xFF) << (8 * d)
@@ -318,6 +320,8 @@ class Case:
         (folder / "queries.hex").write_text(HEADER + "".join(line + "\n" for line in queries))
         (folder / "meta.hex").write_text(HEADER + "".join(line + "\n" for line in meta))
         (folder / "expected.hex").write_text(HEADER + "".join(line + "\n" for line in expected))
+        (folder / "vectors.hex").write_text(HEADER + f"{model.vector_count(outcomes):08x}\n")
+        print(f"  {self.name}: VECTORS {model.vector_count(outcomes)} after all queries")
         for number, (centroids, entries) in enumerate(self.tables, start=1):
             (folder / f"centroids_{number}.hex").write_text(HEADER + centroid_lines(centroids))
             (folder / f"directory_{number}.hex").write_text(HEADER + "".join(f"{entry:016x}\n" for entry in entries))

@@ -1,10 +1,11 @@
 #!/usr/bin/env python3
 """Hand-off view faults"""
 
+import os
 import re
 import sys
 
-HANDOFF = "build/ivf_slice/handoff"
+HANDOFF = os.environ.get("HANDOFF", "build/ivf_slice/handoff")
 
 
 def edit(path, pattern, replace):

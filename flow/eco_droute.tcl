@@ -1,0 +1,120 @@
+# ECO detailed route
+
+source flow/setup.tcl
+load_design $build_dir/7_2_groute.odb
+set ::clock_tree_built 1
+read_sdc constraints/func.sdc
+set reports $build_dir/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set start [clock seconds]
+
+# Check the guides of the nets to be routed
+# The guides are read from the database, so the global router's own state in this session is empty.
+set list_file [open $reports/eco_routed_nets.txt]
+set unguided {}
+foreach name [split [string trim [read $list_file]] \n] {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+        error "eco_droute: net $name is not in the database"
+    }
+    if {![llength [$net getGuides]] && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+        lappend unguided $name
+    }
+}
+close $list_file
+
+# Route the unguided nets globally
+# A new net whose pins the global route's last pass left without a guide is touched and routed again here.
+if {[llength $unguided]} {
+    puts "eco_droute: [llength $unguided] nets without guides: $unguided"
+    set_routing_layers -signal M2-M7 -clock M4-M7
+    global_route -start_incremental
+    foreach name $unguided {
+        set net [$block findNet $name]
+        set iterm [lindex [$net getITerms] 0]
+        $iterm disconnect
+        $iterm connect $net
+    }
+    global_route -end_incremental
+    foreach name $unguided {
+        if {![llength [[$block findNet $name] getGuides]]} {
+            puts "eco_droute: net $name still has no guides; the router takes it without"
+        }
+    }
+}
+
+# Take up a stopped route's cells
+# A pin left without an access point stops the router (DRT-1231). The pins are listed, their cells' nets are taken
+# up as well, and the route runs again, up to three times.
+proc destroy_cell_wires {block pins} {
+    set nets [dict create]
+    foreach pin $pins {
+        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
+        if {$inst eq "NULL"} {
+            error "eco_droute: cell of $pin not found"
+        }
+        foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+                dict set nets [$net getName] $net
+            }
+        }
+    }
+    set count 0
+    dict for {name net} $nets {
+        set wire [$net getWire]
+        if {$wire ne "NULL"} {
+            odb::dbWire_destroy $wire
+            incr count
+        }
+    }
+    return $count
+}
+
+# Route on 8 threads, as in the first routing
+set_routing_layers -signal M2-M7 -clock M4-M7
+set_thread_count 8
+set record [open $reports/eco_droute_attempts.rpt w]
+for {set attempt 1} {1} {incr attempt} {
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set pin
+    }]]
+    puts $record "attempt $attempt: [expr {$failed ? "stopped: $message" : "completed"}]"
+    foreach pin $pins {
+        puts $record "  no access point: $pin"
+    }
+    flush $record
+    if {!$failed} break
+    puts "eco_droute: attempt $attempt stopped: $message"
+    if {$attempt == 3 || ![llength $pins]} {
+        close $record
+        write_db $build_dir/7_3_droute_failed.odb
+        error "eco_droute: detailed route failed ($message); see $reports/eco_droute_attempts.rpt"
+    }
+    puts "eco_droute: wires of [destroy_cell_wires $block $pins] more nets taken up"
+}
+close $record
+set_thread_count $threads
+set violations [drt::detailed_route_num_drvs]
+puts "eco_droute: routed after [expr {[clock seconds] - $start}] s, $violations violations"
+if {![design_is_routed -verbose]} {
+    error "eco_droute: some nets are not routed"
+}
+
+# Fill the rows again and connect the supplies
+filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
+check_placement -verbose
+global_connect
+
+utl::teeFileBegin $reports/eco_droute.rpt
+puts "router violations: $violations"
+report_wire_length -summary -detailed_route
+report_design_area
+utl::teeFileEnd
+
+write_db $build_dir/5_3_eco.odb
+puts "eco_droute: wrote $build_dir/5_3_eco.odb after [expr {[clock seconds] - $start}] s"

@@ -91,6 +91,17 @@ failing on their bad inputs) and `record` (19 figures against `runs/signoff.csv`
 two differ only in documents and in `signoff/pending`, whose last row, the project's own clock report row, was
 removed once that check passed. The views, the final database and every flow input are those of run D.
 
+Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is in progress and not built.
+`make eco-final` applies `eco/vectors.patch` to a copy of the tree, synthesizes it with the 1.0 settings, copies the
+changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed), places and repairs the
+change (`flow/eco_groute.tcl`: 934 changed cells, hold +9.0 ps at FF before routing) and routes it
+(`flow/eco_droute.tcl`). Its function checks pass on the patched tree (bench 15 of 15, mutants 30 of 30 and 19 of
+20), but its detailed route stopped with DRT-1231 on an unchanged flop and then left nets open, so no release 1.1
+database, sign-off or views exist (runs/eco_vectors.rst). The register is specified in the interface document;
+release 1.0 reads 0 at its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until its
+route is fixed. CI also runs the ECO's function checks and the wrap simulation, which takes it further past its
+20-minute aim.
+
 Weaknesses that stay open although nothing fails:
 
 - The margins are thin: +1.0 ps of setup at SS and +0.3 ps of hold at FF in run D. Global route keeps 8 ps of hold
