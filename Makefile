@@ -506,12 +506,15 @@ ir-report: $(REPORTS)/grid_layers.txt $(IR_REPORT_INPUTS) scripts/ir_report.py s
 	    --power-config signoff/$(DESIGN).power.toml --run "$(SIGNOFF_RUN)" --include doc/ir_figures.inc --png doc/ir_drop.png
 
 # Integration note figures from a whole sign-off run and the scan chain list
+# Release 1.1 writes its own include: make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco SIGNOFF_DIR=build/signoff/eco_full
+# INTEGRATION_INCLUDE=doc/integration_figures_1_1.inc SIGNOFF_RUN="..." integration-figures
+INTEGRATION_INCLUDE ?= doc/integration_figures.inc
 integration-figures: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/drc/violations.txt $(REPORTS)/scan_chains.txt \
     scripts/integration_figures.py scripts/bumps.py
 	@if [ -z "$(SIGNOFF_RUN)" ]; then echo "integration-figures: set SIGNOFF_RUN to the run and commit of $(SIGNOFF_DIR)"; exit 1; fi
 	@echo "== integration note figures from $(SIGNOFF_DIR)"
 	$(PYTHON_EXE) scripts/integration_figures.py --signoff $(SIGNOFF_DIR) --chains $(REPORTS)/scan_chains.txt \
-	    --run "$(SIGNOFF_RUN)" --include doc/integration_figures.inc
+	    --run "$(SIGNOFF_RUN)" --include $(INTEGRATION_INCLUDE)
 
 # Continuous integration
 # The function checks, then the flow through scan stitching after global placement, the early sign-off run and the

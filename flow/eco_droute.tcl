@@ -10,7 +10,8 @@ set block [ord::get_db_block]
 set start [clock seconds]
 
 # Check the guides of the nets to be routed
-# The guides are read from the database, so the global router's own state in this session is empty.
+# The detailed router leaves a net without guides open, so every routed net must have them; the global route stage
+# gives guides by script to any that the incremental global route left without.
 set list_file [open $reports/eco_routed_nets.txt]
 set unguided {}
 foreach name [split [string trim [read $list_file]] \n] {
@@ -23,30 +24,15 @@ foreach name [split [string trim [read $list_file]] \n] {
     }
 }
 close $list_file
-
-# Route the unguided nets globally
-# A new net whose pins the global route's last pass left without a guide is touched and routed again here.
 if {[llength $unguided]} {
-    puts "eco_droute: [llength $unguided] nets without guides: $unguided"
-    set_routing_layers -signal M2-M7 -clock M4-M7
-    global_route -start_incremental
-    foreach name $unguided {
-        set net [$block findNet $name]
-        set iterm [lindex [$net getITerms] 0]
-        $iterm disconnect
-        $iterm connect $net
-    }
-    global_route -end_incremental
-    foreach name $unguided {
-        if {![llength [[$block findNet $name] getGuides]]} {
-            puts "eco_droute: net $name still has no guides; the router takes it without"
-        }
-    }
+    error "eco_droute: [llength $unguided] nets to be routed have no guides: $unguided"
 }
 
 # Take up a stopped route's cells
-# A pin left without an access point stops the router (DRT-1231). The pins are listed, their cells' nets are taken
-# up as well, and the route runs again, up to three times.
+# A pin left without an access point stops the router (DRT-1231). The router raises it when it sets up a pin of a
+# net that one of its workers routes and finds none of the pin's access points inside the worker's box; pin access
+# itself had found points for every cell pin (the log's stdCellPinNoAp is 0). The pins are listed, their cells'
+# nets are taken up as well, and the route runs again, up to three times.
 proc destroy_cell_wires {block pins} {
     set nets [dict create]
     foreach pin $pins {
@@ -101,8 +87,9 @@ close $record
 set_thread_count $threads
 set violations [drt::detailed_route_num_drvs]
 puts "eco_droute: routed after [expr {[clock seconds] - $start}] s, $violations violations"
-if {![design_is_routed -verbose]} {
-    error "eco_droute: some nets are not routed"
+if {$violations || ![design_is_routed -verbose]} {
+    write_db $build_dir/7_3_droute_failed.odb
+    error "eco_droute: $violations violations or open nets left; see $reports/eco_drc.rpt"
 }
 
 # Fill the rows again and connect the supplies

@@ -73,38 +73,17 @@ proc report_slack {label} {
 }
 report_slack "patched, before repair"
 
-# Open the global route for changes
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-
-# Mark the patched nets for routing
-# The patch was made in another session, so its nets are touched here, where the incremental router sees it.
-set patched_nets {}
-set net_file [open $build_dir/reports/eco_patch_nets.txt]
-foreach name [split [string trim [read $net_file]] \n] {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-        error "eco_groute: patched net $name is not in the database"
-    }
-    lappend patched_nets $net
-}
-close $net_file
-foreach net $patched_nets {
-    set iterm [lindex [$net getITerms] 0]
-    if {$iterm eq ""} continue
-    $iterm disconnect
-    $iterm connect $net
-}
-puts "eco_groute: [llength $patched_nets] patched nets marked"
-
 # Take out the fill around cells that need places
-# Every release 1.0 cell stays locked, so a new or resized cell can only go where fill stood. The fill within 6 um
-# and two rows of each such cell is removed, and the rows are filled again after routing.
+# Every release 1.0 cell stays locked, so a new or resized cell can only go where fill stood. The fill within 8 um
+# of each such cell, in x and in y, is removed, and the rows are filled again after routing. A reach of 6 um and two
+# rows (the first ECO route) left the cells of the new registers' cones no room but each other: the legalizer
+# packed some 700 of them into a block of about 20 by 20 um beside the centroid memory, and the router left 356
+# violations there, most of them on M2 between the new cells' pins.
 set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 proc clear_fill {block cells} {
     global dbu row_height
-    set reach_x [expr {6 * $dbu}]
-    set reach_y [expr {2 * $row_height}]
+    set reach_x [expr {8 * $dbu}]
+    set reach_y [expr {8 * $dbu}]
     set removed 0
     set boxes {}
     foreach inst $cells {
@@ -170,10 +149,94 @@ proc move_off_macros {block cells} {
     return $moved
 }
 
+# Spread the changed cells over the free area near their targets
+# The cone gates aim at the mean of the cells they connect to, and the new read data bits at the middle of their
+# bus, so hundreds of cells aim at a few points. The core is cut into 4 um squares; each may take changed cells up
+# to 70% of its area, less the area of the unchanged cells in it (fill left out, macros counted). Each changed cell
+# keeps its target if its square has room, and otherwise goes to the nearest point of the nearest square that has
+# room, in rings of squares around its own.
+proc spread {block cells} {
+    global dbu
+    set bin [expr {4 * $dbu}]
+    set core [$block getCoreArea]
+    set cx0 [$core xMin]
+    set cy0 [$core yMin]
+    set columns [expr {([$core xMax] - $cx0 + $bin - 1) / $bin}]
+    set rows [expr {([$core yMax] - $cy0 + $bin - 1) / $bin}]
+    set moving [dict create]
+    foreach inst $cells {
+        dict set moving $inst 1
+    }
+    array set room {}
+    for {set i 0} {$i < $columns} {incr i} {
+        for {set j 0} {$j < $rows} {incr j} {
+            set room($i,$j) [expr {0.7 * $bin * $bin}]
+        }
+    }
+    foreach inst [$block getInsts] {
+        if {[dict exists $moving $inst]} continue
+        set master [[$inst getMaster] getName]
+        if {[string match FILLER* $master] || [string match DECAP* $master]} continue
+        set box [$inst getBBox]
+        set i0 [expr {max(0, ([$box xMin] - $cx0) / $bin)}]
+        set i1 [expr {min($columns - 1, ([$box xMax] - 1 - $cx0) / $bin)}]
+        set j0 [expr {max(0, ([$box yMin] - $cy0) / $bin)}]
+        set j1 [expr {min($rows - 1, ([$box yMax] - 1 - $cy0) / $bin)}]
+        for {set i $i0} {$i <= $i1} {incr i} {
+            for {set j $j0} {$j <= $j1} {incr j} {
+                set x0 [expr {max([$box xMin], $cx0 + $i * $bin)}]
+                set x1 [expr {min([$box xMax], $cx0 + ($i + 1) * $bin)}]
+                set y0 [expr {max([$box yMin], $cy0 + $j * $bin)}]
+                set y1 [expr {min([$box yMax], $cy0 + ($j + 1) * $bin)}]
+                set room($i,$j) [expr {$room($i,$j) - double($x1 - $x0) * ($y1 - $y0)}]
+            }
+        }
+    }
+    set moved 0
+    set far 0
+    foreach inst $cells {
+        set master [$inst getMaster]
+        set area [expr {double([$master getWidth]) * [$master getHeight]}]
+        lassign [$inst getLocation] x y
+        set i [expr {min($columns - 1, max(0, ($x - $cx0) / $bin))}]
+        set j [expr {min($rows - 1, max(0, ($y - $cy0) / $bin))}]
+        set found {}
+        for {set ring 0} {$ring < max($columns, $rows) && $found eq ""} {incr ring} {
+            set best {}
+            for {set a [expr {$i - $ring}]} {$a <= $i + $ring} {incr a} {
+                for {set b [expr {$j - $ring}]} {$b <= $j + $ring} {incr b} {
+                    if {max(abs($a - $i), abs($b - $j)) != $ring} continue
+                    if {$a < 0 || $b < 0 || $a >= $columns || $b >= $rows} continue
+                    if {$room($a,$b) < $area} continue
+                    set d [expr {abs($a - $i) + abs($b - $j)}]
+                    if {$best eq "" || $d < [lindex $best 0]} {
+                        set best [list $d $a $b]
+                    }
+                }
+            }
+            set found [lrange $best 1 2]
+        }
+        if {$found eq ""} {
+            error "eco_groute: no room near [$inst getName]"
+        }
+        lassign $found a b
+        set room($a,$b) [expr {$room($a,$b) - $area}]
+        if {$a != $i || $b != $j} {
+            set new_x [expr {min(max($x, $cx0 + $a * $bin), $cx0 + ($a + 1) * $bin - [$master getWidth])}]
+            set new_y [expr {min(max($y, $cy0 + $b * $bin), $cy0 + ($b + 1) * $bin - [$master getHeight])}]
+            $inst setLocation $new_x $new_y
+            incr moved
+            set far [expr {max($far, abs($new_x - $x) + abs($new_y - $y))}]
+        }
+    }
+    return [format "%d moved, the farthest by %.1f um" $moved [expr {$far / double($dbu)}]]
+}
+
 # Legalize the changed cells with every other cell locked
 proc legalize {block base_cells} {
     set changed [changed_cells $block $base_cells]
     puts "eco_groute: [move_off_macros $block $changed] changed cells moved off macros"
+    puts "eco_groute: changed cells spread: [spread $block $changed]"
     puts "eco_groute: fill cleared around [llength $changed] changed cells: [clear_fill $block $changed] removed"
     set status {}
     set keep [dict create]
@@ -187,7 +250,16 @@ proc legalize {block base_cells} {
             $inst setPlacementStatus LOCKED
         }
     }
+    # Two sites of padding on each side of a changed cell keep its pins apart from its neighbours' pins, so that
+    # the cells of a cone, which all aim at the same few loads, are legalized at about half density.
+    # The legalizer's own call is used, since set_placement_padding takes the timer's cells and not the database's.
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 2 2
+    }
     detailed_placement
+    foreach inst $changed {
+        dpl::set_padding_inst $inst 0 0
+    }
     foreach inst $status {
         $inst setPlacementStatus PLACED
     }
@@ -313,8 +385,10 @@ set changed_count [dict size $nets]
 
 # Take up the wires of the changed cells' neighbours too
 # The router computes pin access again for the changed cells, while an unchanged cell beside one keeps access points
-# that the new cell's shapes may now block. Every cell within 1 um of a changed cell in its row has its nets routed
-# again, so that none of its pins is left to an access point chosen without its new neighbour.
+# that the new cell's shapes may now block. Every cell within 1 um of a changed cell, in its row and in the rows
+# above and below it, has its nets routed again, so that none of its pins is left to an access point chosen without
+# its new neighbour, and so that the router's first passes, which leave every net that still has wires alone, route
+# the nets around a changed cell together. (The first ECO route took the row alone.)
 set reach [expr {1 * $dbu}]
 set by_row [dict create]
 foreach inst [$block getInsts] {
@@ -326,10 +400,14 @@ set neighbours [dict create]
 set changed [changed_cells $block $base_cells]
 foreach inst $changed {
     set box [$inst getBBox]
-    foreach other [dict get $by_row [expr {[$box yMin] / $row_height}]] {
-        lassign $other neighbour x0 x1
-        if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $neighbour ne $inst} {
-            dict set neighbours [$neighbour getName] $neighbour
+    set row [expr {[$box yMin] / $row_height}]
+    foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
+        if {![dict exists $by_row $near]} continue
+        foreach other [dict get $by_row $near] {
+            lassign $other neighbour x0 x1
+            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $neighbour ne $inst} {
+                dict set neighbours [$neighbour getName] $neighbour
+            }
         }
     }
 }
@@ -341,6 +419,137 @@ dict for {name inst} $neighbours {
         }
     }
 }
+
+# Take up the wires that pass over a changed cell
+# The first ECO route left 356 violations, most of them shorts and end-of-line spacing on M2 between the pins or M2
+# shapes of new cells (scan flops and XOR gates have M2 pins and obstructions) and wires of other nets that pass over
+# the places where the new cells stand. Every net with an M1 or M2 wire, or a V1 or V2 via, over a changed cell (its
+# outline grown by 0.1 um) is routed again too.
+set grow [expr {$dbu / 10}]
+set bucket [expr {2 * $dbu}]
+set boxes {}
+array set buckets {}
+foreach inst $changed {
+    set box [$inst getBBox]
+    set index [llength $boxes]
+    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
+        [expr {[$box yMax] + $grow}]]
+    for {set i [expr {([$box xMin] - $grow) / $bucket}]} {$i <= ([$box xMax] + $grow) / $bucket} {incr i} {
+        for {set j [expr {([$box yMin] - $grow) / $bucket}]} {$j <= ([$box yMax] + $grow) / $bucket} {incr j} {
+            lappend buckets($i,$j) $index
+        }
+    }
+}
+proc over_changed {x0 y0 x1 y1} {
+    global bucket boxes buckets
+    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
+        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
+            if {![info exists buckets($i,$j)]} continue
+            foreach index $buckets($i,$j) {
+                lassign [lindex $boxes $index] cx0 cy0 cx1 cy1
+                if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
+                    return 1
+                }
+            }
+        }
+    }
+    return 0
+}
+set path_itr [odb::dbWirePathItr]
+set path [odb::dbWirePath]
+set path_shape [odb::dbWirePathShape]
+set passing 0
+set passing_clock 0
+foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    set hit 0
+    $path_itr begin $wire
+    while {!$hit && [$path_itr getNextPath $path]} {
+        while {[$path_itr getNextShape $path_shape]} {
+            set shape [odb::dbWirePathShape_shape_get $path_shape]
+            if {[$shape isVia]} {
+                set via [$shape getTechVia]
+                if {$via eq "NULL"} {
+                    set via [$shape getVia]
+                }
+                if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
+            } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
+                continue
+            }
+            if {[over_changed [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
+                set hit 1
+                break
+            }
+        }
+    }
+    if {$hit} {
+        dict set nets [$net getName] $net
+        incr passing
+        if {[$net getSigType] eq "CLOCK"} {
+            incr passing_clock
+        }
+    }
+}
+
+# Route every listed net again globally
+# The global router starts only now, with every cell in its final place, so that its capacities take in the new
+# cells' obstructions; in the first ECO route it started before the new cells were placed. The incremental router
+# routes again only the nets whose pins have moved to another gcell since it started: touching a pin does not mark a
+# net (a one-net test on the patched database: a net whose pin was disconnected and connected again got no guides,
+# and one whose cell moved by 0.54 um got 11). This is why three new nets of the first ECO route, whose cells did not
+# leave their gcells after the router started, had no guides. So one cell of each listed net (for a net with a
+# changed cell, that cell) is set two gcells aside while the router starts and is then put back, which moves the
+# net's pins for the router; that cell's other nets are routed again globally too, and keep their wires.
+# Only cells that are placed, not fixed, and have a pin on a listed net are set aside (edge and tap cells are fixed).
+set anchors [dict create]
+foreach inst [concat $changed [dict values $neighbours]] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
+            dict set anchors [$inst getName] $inst
+            break
+        }
+    }
+}
+set unanchored {}
+dict for {name net} $nets {
+    set found {}
+    foreach iterm [$net getITerms] {
+        set inst [$iterm getInst]
+        if {[dict exists $anchors [$inst getName]]} {
+            set found $inst
+            break
+        }
+        if {$found eq "" && [$inst getPlacementStatus] eq "PLACED"} {
+            set found $inst
+        }
+    }
+    if {$found eq ""} {
+        lappend unanchored $name
+    } else {
+        dict set anchors [$found getName] $found
+    }
+}
+if {[llength $unanchored]} {
+    puts "eco_groute: [llength $unanchored] listed nets have no placed cell to set aside: $unanchored"
+}
+set aside [expr {2 * [lindex [[$block getGCellGrid] getGridX] 1]}]
+set core [$block getCoreArea]
+set places [dict create]
+dict for {name inst} $anchors {
+    lassign [$inst getLocation] x y
+    dict set places $name [list $x $y]
+    set step [expr {$x + $aside + [[$inst getMaster] getWidth] <= [$core xMax] ? $aside : -$aside}]
+    $inst setLocation [expr {$x + $step}] $y
+}
+set_routing_layers -signal M2-M7 -clock M4-M7
+global_route -start_incremental
+dict for {name inst} $anchors {
+    $inst setLocation {*}[dict get $places $name]
+}
 set destroyed 0
 dict for {name net} $nets {
     set wire [$net getWire]
@@ -350,15 +559,54 @@ dict for {name net} $nets {
     }
 }
 puts "eco_groute: [llength $changed] changed cells, $changed_count nets with changed pins,\
-    [dict size $neighbours] neighbour cells, wires of $destroyed nets taken up"
+    [dict size $neighbours] neighbour cells, $passing nets passing over changed cells ($passing_clock clock nets),\
+    wires of $destroyed nets taken up, [dict size $nets] nets to route, [dict size $anchors] cells set aside"
 set list_file [open $reports/eco_routed_nets.txt w]
 foreach name [lsort [dict keys $nets]] {
     puts $list_file $name
 }
 close $list_file
-
-# Route the changes globally
 global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
+
+# Give guides to routed nets that the global router left without
+# In the first ECO route the incremental global route left three new two-pin nets of the counter's cone without a
+# guide, and the detailed router then left them open (ODB-0232); routing them again globally in the next session
+# gave none either. The cause was not found. Such a net gets the guides of a route in the box of its pins' gcells:
+# M1 at each pin's gcell and M2 and M3 over the whole box, the layers that the global router gives local nets.
+proc gcell_box {grid_x grid_y box} {
+    set x0 [lindex $grid_x 0]
+    set y0 [lindex $grid_y 0]
+    foreach x $grid_x { if {$x <= [$box xMin]} { set x0 $x } }
+    foreach y $grid_y { if {$y <= [$box yMin]} { set y0 $y } }
+    set x1 [lindex $grid_x end]
+    set y1 [lindex $grid_y end]
+    foreach x [lreverse $grid_x] { if {$x >= [$box xMax]} { set x1 $x } }
+    foreach y [lreverse $grid_y] { if {$y >= [$box yMax]} { set y1 $y } }
+    return [list $x0 $y0 $x1 $y1]
+}
+set tech [[ord::get_db] getTech]
+set grid_x [[$block getGCellGrid] getGridX]
+set grid_y [[$block getGCellGrid] getGridY]
+set unguided {}
+dict for {name net} $nets {
+    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
+    if {[llength [$net getBTerms]]} {
+        error "eco_groute: net $name has a port and no guides"
+    }
+    lappend unguided $name
+    set boxes {}
+    foreach iterm [$net getITerms] {
+        lappend boxes [gcell_box $grid_x $grid_y [[$iterm getInst] getBBox]]
+    }
+    foreach pin_box $boxes {
+        odb::dbGuide_create $net [$tech findLayer M1] [$tech findLayer M2] [odb::new_Rect {*}$pin_box] 0
+    }
+    set all [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] \
+        [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
+    odb::dbGuide_create $net [$tech findLayer M2] [$tech findLayer M3] [odb::new_Rect {*}$all] 0
+    odb::dbGuide_create $net [$tech findLayer M3] [$tech findLayer M2] [odb::new_Rect {*}$all] 0
+}
+puts "eco_groute: [llength $unguided] routed nets had no guides and got them by script: $unguided"
 
 write_db $build_dir/7_2_groute.odb
 puts "eco_groute: wrote $build_dir/7_2_groute.odb after [expr {[clock seconds] - $start}] s"
