@@ -1,7 +1,11 @@
 # ECO detailed route
 
 source flow/setup.tcl
-load_design $build_dir/7_2_groute.odb
+# ECO_DROUTE_START resumes from a database that an earlier session wrote (7_3_droute_failed.odb). A detailed_route
+# called a third time in one session ran its search-and-repair passes in no time and left the count of the second
+# call's markers as it was (1,928), so a route that stopped is taken up again in a new session.
+set start_db [expr {[info exists ::env(ECO_DROUTE_START)] ? $::env(ECO_DROUTE_START) : "$build_dir/7_2_groute.odb"}]
+load_design $start_db
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
 set reports $build_dir/reports

@@ -1,5 +1,8 @@
-Release 1.1 vector count ECO, first build
-=========================================
+Release 1.1 vector count ECO
+============================
+
+First build
+-----------
 
 The ``VECTORS`` register (Interface of the IVF slice, section Registers) is built as a functional ECO on the release
 1.0 database (``make eco-final``, working tree after commit ``a8940e3``). The RTL and bench change is
@@ -7,7 +10,7 @@ The ``VECTORS`` register (Interface of the IVF slice, section Registers) is buil
 database in this build, so release 1.1 is not built or signed off.
 
 Function
---------
+~~~~~~~~
 
 ``signoff run signoff/ivf_slice_eco.toml --only lock,design,bench,coverage,mutants -j 4`` on the patched tree:
 lock, design, bench (15 of 15), coverage (100% lines, 99.6% branches by the design's own bench) and mutants
@@ -16,7 +19,7 @@ equivalent there. ``scripts/vectors_wrap.sh`` of the patched tree counts ``cfg_r
 about 75 s and fails on a copy that saturates at 2^32 - 1.
 
 Patch, placement and global route
----------------------------------
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 .. code-block:: text
 
@@ -39,7 +42,7 @@ the read-data bits could not all find a clock leaf with a limit of four new sink
 leaves of their 1.0 bits in turn.
 
 Detailed route
---------------
+~~~~~~~~~~~~~~
 
 ``flow/eco_droute.tcl`` on ``7_2_groute.odb``, 8 router threads, ``ROUTER_MALLOC``. The router ran a whole first pass
 over the block although only 4,921 nets had lost their wires, and held as much memory as the block's own route:
@@ -64,7 +67,7 @@ and whether a second ``detailed_route`` in one session starts from a stale pin a
 route was written, because the script stops before it writes.
 
 Router memory
--------------
+~~~~~~~~~~~~~
 
 The first pass of the 1.0 route (``make route-memory-probe``, ``flow/route_memory_probe.tcl``) was run with jemalloc
 preloaded (``ROUTER_ALLOC=jemalloc``): its peak was 46,041 MB against 47,835 MB with glibc, and its memory fell to
@@ -76,7 +79,81 @@ only bound reachable in this build is the worker size, through the router's sing
 That run was not made. The README's note on swap stays.
 
 What was not run
-----------------
+~~~~~~~~~~~~~~~~
 
 The ECO's final stage, views, sign-off, own checks and release run; the buffered repair round ``ECO_ROUND=1`` on the
 1.0 database; the router probe with the smaller worker size.
+
+Second build: what stopped the route
+------------------------------------
+
+Commit ``c4ba32b`` and the records below come from reading the first route's marker file, the router's and global
+router's source where they raise the messages, and short probes on the ECO's databases.
+
+Markers. The first route's 356 markers (111 end-of-line keep-out, 90 spacing, 76 shorts, 40 recheck, 26 end-of-line,
+13 cut spacing) lay mostly in x 200 to 240 um, y 160 to 222 um, right of the centroid memory ``u_sram0``, where the
+new read data bits and the counter's cone had been legalized. Most were on M2 and named a new net, and the shorts
+were between 1.0 nets and the M2 shapes of new cells, for example:
+
+.. code-block:: text
+
+   Short  srcs: net:net12598 inst:u_cfg_regs.vectors\[16\]                    on Layer M2
+   Short  srcs: net:u_centroid_store.u_sram0.ram_wdata\[80\] inst:u_cfg_regs.vectors\[27\]   on Layer M2
+   Short  srcs: net:u_centroid_store.u_sram0.ram_wdata\[81\] net:eco_vectors_net_1   on Layer M2
+
+``SDFHx1`` has its ``D`` and ``SE`` pins and obstructions on M2 (as have the XOR gates and clock gates of the
+library), so a new flop placed under a 1.0 M2 wire shorts it. The stage now takes up the wires of every net with an M1
+or M2 wire or a V1 or V2 via over a changed cell (its outline grown by 0.1 um), and of every net of the cells within
+1 um of a changed cell in its row and the rows above and below. The spread and padding added in the same commit (each
+4 um square takes changed cells up to 70% of its free area; two sites of padding each side) moved only 43 and 68
+cells: the packing was not the cause.
+
+Guides. The incremental global router routes again only the nets whose pins moved to another gcell after
+``global_route -start_incremental``. A probe on ``7_1_patch.odb`` (one net whose pin was disconnected and connected
+again, one whose cell moved by 0.54 um) gave the first no guides and the second 11. The three unguided nets of the
+first build were nets whose cells did not leave their gcells after the router started. In the stage now, the global
+router starts after the last legalization, so that its capacities see the new cells, and one cell of each listed net
+is set two gcells aside while it starts and put back after: all 9,628 listed nets got guides from the global router,
+and the script that gives guides to a net left without (kept as a guard) gave none.
+
+DRT-1231. The router raises it while it sets up a pin of a net that one of its workers routes, when none of the pin's
+access points lies inside the worker's box; pin access itself had found points for every cell pin (``#stdCellPinNoAp
+= 0`` in the log). It came each time in the third pass, the last of the three in which the router leaves every net
+that still has wires alone, and each time on the scan input of an unchanged ``SDFHx1`` whose scan input net kept its
+1.0 wires while its scan enable net (and its data or clock net) had been taken up:
+``u_residual_unit.g_buffer[1].g_part[2].part_q[203]/SI`` (first build, and the second attempt here) and
+``u_list_prefetcher.credit[1][1]/SI`` (first attempt here). About 12,400 flops are in that state in this build, so
+the state alone does not explain which pins fail, and the cause was not found further. The script's answer stays:
+take up the failing cell's nets and route again, which costs a whole new run of the router's first passes each time.
+
+Second build: global route and the first route session
+------------------------------------------------------
+
+``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco eco`` on commit ``c4ba32b`` (the patch stage of the first build
+reused, its inputs unchanged). Global route, 495 s:
+
+.. code-block:: text
+
+   eco_groute: changed cells spread: 43 moved, the farthest by 16.3 um
+   eco_groute: repaired and legalized, SS setup WNS 11.8 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   eco_groute: repaired and legalized, FF setup WNS 198.4 ps, TNS 0.0 ps; hold WNS 9.0 ps, TNS 0.0 ps
+   eco_groute: 934 changed cells, 1454 nets with changed pins, 4506 neighbour cells, 217 nets passing over changed
+     cells (19 clock nets), wires of 8701 nets taken up, 9628 nets to route, 4901 cells set aside
+   eco_groute: 0 routed nets had no guides and got them by script
+
+Detailed route, one session with three attempts, 12,130 s, peak 47,826 MB (8 threads, glibc with the flow's
+thresholds):
+
+.. code-block:: text
+
+   attempt 1: pass 0 29,049 violations, pass 1 1,409; DRT-1231 in pass 2 on u_list_prefetcher.credit\[1\]\[1\]/SI
+   attempt 2: pass 0 30,458, pass 1 2,821; DRT-1231 in pass 2 on u_residual_unit...part_q\[203\]/SI
+   attempt 3: pass 0 30,983, pass 1 3,325, pass 2 2,495, pass 3 1,939, pass 4 1,928; passes 5 to 63 took 0 s each
+              and left 1,928
+   eco_droute: routed after 12130 s, 1928 violations
+
+The third ``detailed_route`` of the session stopped working after its fifth pass: each later pass took no time and
+left the count as it was. The 1,928 markers lie all over the middle band (y 80 to 160 um), not only near the ECO's
+cells, and are mostly M2 (969) and M3 (520). The stage wrote ``7_3_droute_failed.odb``. A second ``detailed_route``
+in one session had run its passes in the first build, so the stale state is the third call's; the script now takes a
+start database (``ECO_DROUTE_START``) so that a route that stopped is taken up in a new session.

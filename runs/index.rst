@@ -269,3 +269,24 @@ what followed.
      - 356 router violations
      - \-
      - eco_vectors.rst
+   * - Release 1.1 ECO, second build: placement, repair, global route
+     - ``c4ba32b``
+     - global route of the ECO, all 9,628 listed nets with guides
+     - +11.8 (rewired nets without wires)
+     - 0
+     - +9.0 at FF
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, second build: detailed route, first session
+     - ``c4ba32b``
+     - failed: DRT-1231 twice, then a third route call that stopped working, 1,928 violations after 12,130 s, peak
+       47,826 MB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 1,928 router violations
+     - \-
+     - eco_vectors.rst

@@ -1,6 +1,6 @@
 # Sign-off configuration of ivf_slice release 1.1, the vector count ECO on the release 1.0 database
 
-include = ["signoff/ivf_slice.limits.toml", "signoff/ivf_slice.power.toml"]
+include = ["signoff/ivf_slice.limits.toml", "signoff/ivf_slice.power.toml", "signoff/ivf_slice_eco.frozen.toml"]
 design = "build/ivf_slice_eco/design.json"
 name = "ivf_slice_eco"
 
@@ -18,15 +18,9 @@ odb = "$build/$stage.odb"
 gds = "$build/$stage.gds"
 
 # What the ECO keeps from release 1.0
-# The start is the release 1.0 final database, which make builds in build/ivf_slice. The ECO adds the vector count's
-# registers and cones under their synthesized names, removes the 1.0 gates that drove nothing after the patch, adds
-# hold and repair buffers, and clears and refills the fill around the cells that it places; those cells and nets are
-# the exceptions. Every other cell keeps its place (it is locked while the ECO's cells are legalized).
-[frozen]
-start = "build/ivf_slice/6_final.odb"
-keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]
-except = ["eco_vectors_*", "eco_hold_delay_*", "u_cfg_regs.vectors*", "cfg_rdata*", "reg_rdata*"]
-reason = "the vector count ECO: its registers (u_cfg_regs.vectors, the new bits of reg_rdata and cfg_rdata), the cone gates copied from the patched netlist (eco_vectors_*), the 1.0 gates that the patch left without loads, and the hold and repair buffers of its repair (eco_hold_delay_* and the repair's own names)"
+# The [frozen] table is in signoff/ivf_slice_eco.frozen.toml, written by scripts/eco_frozen_list.tcl: its start is the
+# release 1.0 final database, which make builds in build/ivf_slice, and its exceptions are the cells that the ECO's
+# placement and repair stage added, resized, moved or removed, so that the check fails on any other change.
 
 # The ECO's size against the block's 146,443 placed cells and some 149,000 nets
 # The patch adds 568 cells and removes 120 before repair; a change of this kind stays within 1% of the cells, and its

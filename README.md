@@ -94,13 +94,17 @@ removed once that check passed. The views, the final database and every flow inp
 Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is in progress and not built.
 `make eco-final` applies `eco/vectors.patch` to a copy of the tree, synthesizes it with the 1.0 settings, copies the
 changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed), places and repairs the
-change (`flow/eco_groute.tcl`: 934 changed cells, hold +9.0 ps at FF before routing) and routes it
-(`flow/eco_droute.tcl`). Its function checks pass on the patched tree (bench 15 of 15, mutants 30 of 30 and 19 of
-20), but its detailed route stopped with DRT-1231 on an unchanged flop and then left nets open, so no release 1.1
-database, sign-off or views exist (runs/eco_vectors.rst). The register is specified in the interface document;
-release 1.0 reads 0 at its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until its
-route is fixed. CI also runs the ECO's function checks and the wrap simulation, which takes it further past its
-20-minute aim.
+change and routes it globally (`flow/eco_groute.tcl`: 934 changed cells, 9,628 nets to route, hold +9.0 ps at FF and
+setup +11.8 ps at SS before routing) and routes it in detail (`flow/eco_droute.tcl`). Its function checks pass on
+the patched tree (bench 15 of 15, mutants 30 of 30 and 19 of 20). The first build's route left 356 violations and
+three nets without guides; their causes were found and fixed in the global route stage (new cells under 1.0 M2
+wires, and an incremental global router that reroutes only nets whose pins change gcell), and every listed net now
+gets guides. The detailed route still stops with DRT-1231 in its third pass on an unchanged flop's scan input, whose
+cause was not found, and a third `detailed_route` in one session stopped working (1,928 markers left), so the route
+is taken up again in a new session (`ECO_DROUTE_START`). No release 1.1 database, sign-off or views exist yet
+(runs/eco_vectors.rst). The register is specified in the interface document; release 1.0 reads 0 at its index.
+`make signoff` runs release 1.0 and then the ECO, whose part fails until its route completes. CI also runs the ECO's
+function checks and the wrap simulation, which takes it further past its 20-minute aim.
 
 Weaknesses that stay open although nothing fails:
 
@@ -113,7 +117,9 @@ Weaknesses that stay open although nothing fails:
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
 - The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block: its route stopped
-  with DRT-1231 twice in pass 2 (runs/eco_round.rst). The test case kept from that run was on a machine that has
+  with DRT-1231 twice in pass 2 (runs/eco_round.rst). It was not run again: the fixes made in the ECO's global route
+  stage (wires over new cells, neighbours in three rows, guides for every listed net) are not carried into
+  `flow/eco.tcl`, and the DRT-1231 that also stops the ECO's route is not understood. The test case kept from that run was on a machine that has
   since been replaced and is lost. The default round needs no routing, so a miss that only buffers can mend would
   need that round.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
