@@ -157,3 +157,19 @@ left the count as it was. The 1,928 markers lie all over the middle band (y 80 t
 cells, and are mostly M2 (969) and M3 (520). The stage wrote ``7_3_droute_failed.odb``. A second ``detailed_route``
 in one session had run its passes in the first build, so the stale state is the third call's; the script now takes a
 start database (``ECO_DROUTE_START``) so that a route that stopped is taken up in a new session.
+
+Second build: the route resumed in a new session
+------------------------------------------------
+
+``ECO_DROUTE_START=build/ivf_slice_eco/7_3_droute_attempt3.odb`` (a copy of the first session's
+``7_3_droute_failed.odb``) with ``flow/eco_droute.tcl`` of commit ``200cd1b``, started by hand with the stage's
+settings (4 threads for the session, 8 for the router, the flow's glibc thresholds). Its first pass read the first
+session's routing with 21 violations, not 1,928:
+
+.. code-block:: text
+
+   [INFO DRT-0199]   Number of violations = 21.
+   [INFO DRT-0267] cpu time = 02:36:00, elapsed time = 00:21:25, memory = 45585.47 (MB), peak = 47832.64 (MB)
+
+So the third call's 1,928 markers were stale, and its routing was nearly clean. The session went on into its second
+pass at 21:01; its end is not recorded here.
