@@ -302,8 +302,16 @@ $(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_2_groute.odb flow/eco_droute.tcl $(O
 	$(call stamp)
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
-	@echo "== ECO detailed route"
-	$(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/7_3_droute.log flow/eco_droute.tcl
+	@echo "== ECO detailed route, one attempt a session"
+	rm -f $(BUILD_DIR)/reports/eco_droute_attempts.rpt $(BUILD_DIR)/7_3_droute_resume.odb
+	for session in 1 2 3 4; do \
+	    start=$$( [ $$session = 1 ] || echo $(BUILD_DIR)/7_3_droute_resume.odb ); \
+	    status=0; \
+	    ECO_DROUTE_START=$$start $(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/7_3_droute_$$session.log \
+	        flow/eco_droute.tcl || status=$$?; \
+	    [ $$status = 3 ] || exit $$status; \
+	done; \
+	echo "eco_droute: four sessions stopped with DRT-1231"; exit 1
 
 endif
 

@@ -1,10 +1,10 @@
 # ECO detailed route
 
 source flow/setup.tcl
-# ECO_DROUTE_START resumes from a database that an earlier session wrote (7_3_droute_failed.odb). A detailed_route
+# ECO_DROUTE_START resumes from a database that an earlier session wrote (7_3_droute_resume.odb). A detailed_route
 # called a third time in one session ran its search-and-repair passes in no time and left the count of the second
 # call's markers as it was (1,928), so a route that stopped is taken up again in a new session.
-set start_db [expr {[info exists ::env(ECO_DROUTE_START)] ? $::env(ECO_DROUTE_START) : "$build_dir/7_2_groute.odb"}]
+set start_db [expr {[info exists ::env(ECO_DROUTE_START)] && $::env(ECO_DROUTE_START) ne "" ? $::env(ECO_DROUTE_START) : "$build_dir/7_2_groute.odb"}]
 load_design $start_db
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
@@ -36,7 +36,7 @@ if {[llength $unguided]} {
 # A pin left without an access point stops the router (DRT-1231). The router raises it when it sets up a pin of a
 # net that one of its workers routes and finds none of the pin's access points inside the worker's box; pin access
 # itself had found points for every cell pin (the log's stdCellPinNoAp is 0). The pins are listed, their cells'
-# nets are taken up as well, and the route runs again, up to three times.
+# nets are taken up as well, and the route runs again in a new session.
 proc destroy_cell_wires {block pins} {
     set nets [dict create]
     foreach pin $pins {
@@ -62,32 +62,34 @@ proc destroy_cell_wires {block pins} {
     return $count
 }
 
-# Route on 8 threads, as in the first routing
+# Route on 8 threads, as in the first routing, one attempt a session
+# A third detailed_route in one session ran its passes in no time and left stale markers, so each session makes one
+# attempt. When it stops with DRT-1231, the session takes up the nets of the pins' cells, writes
+# 7_3_droute_resume.odb and exits with status 3; make then starts the next session from that database, up to four.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count 8
-set record [open $reports/eco_droute_attempts.rpt w]
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-        set pin
-    }]]
-    puts $record "attempt $attempt: [expr {$failed ? "stopped: $message" : "completed"}]"
-    foreach pin $pins {
-        puts $record "  no access point: $pin"
-    }
-    flush $record
-    if {!$failed} break
-    puts "eco_droute: attempt $attempt stopped: $message"
-    if {$attempt == 3 || ![llength $pins]} {
-        close $record
+set record [open $reports/eco_droute_attempts.rpt a]
+utl::teeStringBegin
+set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+set route_log [utl::teeStringEnd]
+set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+    set pin
+}]]
+puts $record "session from $start_db: [expr {$failed ? "stopped: $message" : "completed"}]"
+foreach pin $pins {
+    puts $record "  no access point: $pin"
+}
+close $record
+if {$failed} {
+    puts "eco_droute: stopped: $message"
+    if {![llength $pins]} {
         write_db $build_dir/7_3_droute_failed.odb
         error "eco_droute: detailed route failed ($message); see $reports/eco_droute_attempts.rpt"
     }
     puts "eco_droute: wires of [destroy_cell_wires $block $pins] more nets taken up"
+    write_db $build_dir/7_3_droute_resume.odb
+    exit 3
 }
-close $record
 set_thread_count $threads
 set violations [drt::detailed_route_num_drvs]
 puts "eco_droute: routed after [expr {[clock seconds] - $start}] s, $violations violations"

@@ -171,5 +171,18 @@ session's routing with 21 violations, not 1,928:
    [INFO DRT-0199]   Number of violations = 21.
    [INFO DRT-0267] cpu time = 02:36:00, elapsed time = 00:21:25, memory = 45585.47 (MB), peak = 47832.64 (MB)
 
-So the third call's 1,928 markers were stale, and its routing was nearly clean. The session went on into its second
-pass at 21:01; its end is not recorded here.
+So the third call's 1,928 markers were stale, and its routing was nearly clean. The session then routed clean:
+
+.. code-block:: text
+
+   violations by pass: 21, 21, 21, 8, 8, 0
+   eco_droute: routed after 3095 s, 0 violations
+   eco_droute: wrote build/ivf_slice_eco/5_3_eco.odb after 3104 s
+   peak = 47847.22 (MB)
+
+The ECO's detailed route therefore took two sessions, 12,130 s and 3,104 s, with a peak of 47.8 GB in each, as the
+block's own route. Its stamp was then brought up to date by hand (``make ... 5_3_eco.sha256`` and a touch of the
+database), so that make goes on from this database. After it, the stage was changed to make one attempt a session:
+on DRT-1231 the session takes up the pins' cells' nets, writes ``7_3_droute_resume.odb`` and exits with status 3, and
+make starts the next session from it, up to four. That recipe was not run end to end; a clean build is the first to
+run it.
