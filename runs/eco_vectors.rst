@@ -186,3 +186,41 @@ database), so that make goes on from this database. After it, the stage was chan
 on DRT-1231 the session takes up the pins' cells' nets, writes ``7_3_droute_resume.odb`` and exits with status 3, and
 make starts the next session from it, up to four. That recipe was not run end to end; a clean build is the first to
 run it.
+
+Second build: final stage, views and sign-off
+---------------------------------------------
+
+``make eco-final`` on the resumed route's database (commit ``0ef8dad``), then ``make eco-update-views``; the whole
+sign-off run ``signoff run signoff/ivf_slice_eco.toml -j 8 --out build/signoff/eco_full`` (run E1) and
+``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco own-checks`` beside it. Final stage:
+
+.. code-block:: text
+
+   SS: setup WNS 11.3 ps, TNS 0.0 ps; hold WNS 3.5 ps, TNS 0.0 ps
+   FF: setup WNS 216.7 ps, TNS 0.0 ps; hold WNS -4.4 ps, TNS -13.3 ps
+
+Run E1 read the same (its configuration had the first exception list, see below):
+
+.. code-block:: text
+
+   PASS  equiv        6 of 6 items passed
+   FAIL  frozen       5 of 7 items passed
+   FAIL  electrical   7 of 13 items passed
+           fail slew/func/SS: 31 pins over; worst load_slew16939/A 0.3544 ns (at most 0.32), reg_addr[3]/SE 0.3544 ns
+   FAIL  slack        34 of 36 items passed
+           fail hold/func/FF: -0.00428 ns (at least 0), fab_in_data[55] to u_fabric_ingress.in_data[55]/D;
+                5 of 55395 endpoints miss, by 0.01269 ns in all
+
+``equiv`` proves the ECO's final netlist against the resynthesized patched netlist. The ECO cost hold at FF its 1.0
+margin and more: run D read +0.3 ps there, and five fabric input paths now miss by up to 4.3 ps, although the
+repair before routing had kept +9.0 ps on estimated wires. The slew misses sit on a scan enable net of the new flops
+and on ``load_slew16939``, a buffer that ``repair_design`` added before routing: the routed wires are longer than its
+estimate. Both need a repair round on the routed database and another incremental route, which was not run.
+
+``frozen`` first failed on its exception list: sign-off names changes by register, by start cell moved or removed
+and by clock sink, and fails on an exception that matches no change (856 added gates and buffers), and it read the
+logic of 13 release 1.0 registers as changed (``reg_rdata`` bits 0 to 11, whose read multiplexer takes the new
+register, and ``u_fabric_ingress.in_data[471]``, after the 52 new scan flops of chain 13). The generator now lists
+those registers, the added registers and the start cells moved or removed, and
+``signoff run ... --only frozen --out build/signoff/eco_frozen`` on that list passes 7 of 7 (85 logic changes, 126
+placement changes and 72 clock sinks allowed).

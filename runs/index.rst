@@ -290,3 +290,23 @@ what followed.
      - 1,928 router violations
      - \-
      - eco_vectors.rst
+   * - Release 1.1 ECO, second build: detailed route, second session
+     - ``200cd1b``
+     - detailed route clean after 3,104 s (21 violations read at its start), peak 47,847 MB
+     - \-
+     - \-
+     - \-
+     - \-
+     - 0
+     - \-
+     - eco_vectors.rst
+   * - Run E1: whole sign-off of release 1.1
+     - ``0ef8dad``
+     - sign-off: fails hold at FF, slew and frozen (first exception list)
+     - +11.3
+     - 0
+     - -4.3 at FF, 5 endpoints
+     - \-
+     - 0 router violations
+     - \-
+     - eco_vectors.rst

@@ -91,20 +91,23 @@ failing on their bad inputs) and `record` (19 figures against `runs/signoff.csv`
 two differ only in documents and in `signoff/pending`, whose last row, the project's own clock report row, was
 removed once that check passed. The views, the final database and every flow input are those of run D.
 
-Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is in progress and not built.
+Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is built but not signed off.
 `make eco-final` applies `eco/vectors.patch` to a copy of the tree, synthesizes it with the 1.0 settings, copies the
-changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed), places and repairs the
-change and routes it globally (`flow/eco_groute.tcl`: 934 changed cells, 9,628 nets to route, hold +9.0 ps at FF and
-setup +11.8 ps at SS before routing) and routes it in detail (`flow/eco_droute.tcl`). Its function checks pass on
-the patched tree (bench 15 of 15, mutants 30 of 30 and 19 of 20). The first build's route left 356 violations and
-three nets without guides; their causes were found and fixed in the global route stage (new cells under 1.0 M2
-wires, and an incremental global router that reroutes only nets whose pins change gcell), and every listed net now
-gets guides. The detailed route still stops with DRT-1231 in its third pass on an unchanged flop's scan input, whose
-cause was not found, and a third `detailed_route` in one session stopped working (1,928 markers left), so the route
-is taken up again in a new session (`ECO_DROUTE_START`). No release 1.1 database, sign-off or views exist yet
-(runs/eco_vectors.rst). The register is specified in the interface document; release 1.0 reads 0 at its index.
-`make signoff` runs release 1.0 and then the ECO, whose part fails until its route completes. CI also runs the ECO's
-function checks and the wrap simulation, which takes it further past its 20-minute aim.
+changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed), places, repairs and routes
+the change globally (`flow/eco_groute.tcl`: 934 changed cells, 9,628 nets to route) and in detail
+(`flow/eco_droute.tcl`), then builds the final database and the views (`views/1.1`). The first build's route left
+356 violations and three nets without guides; both causes were found and fixed (new cells under 1.0 M2 wires, and an
+incremental global router that reroutes only nets whose pins change gcell). The detailed route still stops with
+DRT-1231 on an unchanged flop's scan input (cause not found) and is taken up again in a new session; in this build it
+routed clean in its second session (0 violations; 12,130 s and 3,104 s, peak 47.8 GB). The ECO's whole sign-off run
+(run E1, commit `0ef8dad`, runs/eco_vectors.rst) passes `equiv`, `gatesim`, `bench`, `mutants`, `lvs`, `ir` and the
+rest that had ended when this was written, and fails three checks: hold at FF (-4.3 ps on five fabric input paths,
+where release 1.0 had +0.3 ps), slew (31 pins at SS up to 0.354 ns against 0.32, on a scan enable net of the new
+flops and a buffer of the ECO's repair) and `frozen` (its first exception list; the corrected list passes 7 of 7
+alone). Setup at SS is +11.3 ps. A repair round on the routed database and another incremental route are next, and
+`signoff run --release` was not run. The register is specified in the interface document; release 1.0 reads 0 at
+its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
+also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
 
 Weaknesses that stay open although nothing fails:
 
