@@ -224,3 +224,12 @@ register, and ``u_fabric_ingress.in_data[471]``, after the 52 new scan flops of 
 those registers, the added registers and the start cells moved or removed, and
 ``signoff run ... --only frozen --out build/signoff/eco_frozen`` on that list passes 7 of 7 (85 logic changes, 126
 placement changes and 72 clock sinks allowed).
+
+The own checks on the ECO's final database, netlist and views (``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco
+own-checks``) pass except two. ``scripts/check_timing_model.tcl`` fails at SS on ``cfg_rdata[25]``, a new output
+bit: its clock-to-output reads 415.4 ps (rise) and 393.9 ps (fall) in the model against 391.4 ps and 373.7 ps in the
+database, more than the check's 20 ps apart. ``check_floorplan`` fails its scan balance, because chain 13 now holds 1,722 flops
+against 1,664 to 1,670 in chains 0 to 14 (the check allows a spread of 17). The ECO put its 52 new ``clk_core`` flops
+on the chain nearest them, as the requirements allow, and did not share them out; the miss stays listed. The scan
+shift simulation passes on all 16 chains with the new lengths, as do the reset X check, the latency and power window
+benches, the wrap simulation (84 s), the pin map check and the clock report.

@@ -104,7 +104,9 @@ routed clean in its second session (0 violations; 12,130 s and 3,104 s, peak 47.
 rest that had ended when this was written, and fails three checks: hold at FF (-4.3 ps on five fabric input paths,
 where release 1.0 had +0.3 ps), slew (31 pins at SS up to 0.354 ns against 0.32, on a scan enable net of the new
 flops and a buffer of the ECO's repair) and `frozen` (its first exception list; the corrected list passes 7 of 7
-alone). Setup at SS is +11.3 ps. A repair round on the routed database and another incremental route are next, and
+alone). Setup at SS is +11.3 ps. Its own checks fail twice: the timing model of the new output bit `cfg_rdata[25]`
+reads 24 ps above the database at SS (limit 20), and chain 13 now holds 1,722 flops against 1,664 to 1,670 in the
+other `clk_core` chains (scan balance, spread limit 17). A repair round on the routed database and another incremental route are next, and
 `signoff run --release` was not run. The register is specified in the interface document; release 1.0 reads 0 at
 its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
 also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
