@@ -27,3 +27,6 @@ These documents describe ``ivf_slice``, the inverted-file probe-and-scan engine 
    * - `Integration notes <integration.rst>`_
      - Views and pins, clock insertion and the meaning of the port budgets, resets, scan chains and test pins, the
        fabric latency behind the throughput, the supply bumps and the DRC classes of a stock block
+   * - `Integration notes of release 1.1 <integration_1_1.rst>`_
+     - What the vector count ECO changed for the top: the new register, the renewed views and timing, the longer
+       scan chains, and what stays as in release 1.0

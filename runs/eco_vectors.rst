@@ -233,3 +233,9 @@ against 1,664 to 1,670 in chains 0 to 14 (the check allows a spread of 17). The 
 on the chain nearest them, as the requirements allow, and did not share them out; the miss stays listed. The scan
 shift simulation passes on all 16 chains with the new lengths, as do the reset X check, the latency and power window
 benches, the wrap simulation (84 s), the pin map check and the clock report.
+
+Run E1 ended after 3,588 s (the routing check last) with ``SIGNOFF FAIL``: 27 checks pass; ``frozen`` (first
+exception list), ``slack`` and ``electrical`` fail as above, and ``record`` has no row for ``ivf_slice_eco`` in
+``runs/signoff.csv`` (a run with ``--record`` was not made, since the run fails). ``routing`` and ``drc`` pass. The
+ECO's goals pass 8 of 8: 927 cells added (at most 1,500), 120 removed (300), 7 resized (500), 6 moved (500) and 9,046
+nets rerouted (15,000), against 146,443 cells and 149,077 nets. ``signoff run --release`` was not run.
