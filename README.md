@@ -100,8 +100,9 @@ the change globally (`flow/eco_groute.tcl`: 934 changed cells, 9,628 nets to rou
 incremental global router that reroutes only nets whose pins change gcell). The detailed route still stops with
 DRT-1231 on an unchanged flop's scan input (cause not found) and is taken up again in a new session; in this build it
 routed clean in its second session (0 violations; 12,130 s and 3,104 s, peak 47.8 GB). The ECO's whole sign-off run
-(run E1, commit `0ef8dad`, runs/eco_vectors.rst) passes `equiv`, `gatesim`, `bench`, `mutants`, `lvs`, `ir` and the
-rest that had ended when this was written, and fails three checks: hold at FF (-4.3 ps on five fabric input paths,
+(run E1, commit `0ef8dad`, runs/eco_vectors.rst) ends `SIGNOFF FAIL`: 27 checks pass, among them `equiv`, `gatesim`,
+`routing`, `drc`, `lvs`, `ir` and the ECO's size goals (927 cells added, 120 removed, 9,046 nets rerouted), and it fails
+`record` (no 1.1 row, since no passing run was recorded) and three checks: hold at FF (-4.3 ps on five fabric input paths,
 where release 1.0 had +0.3 ps), slew (31 pins at SS up to 0.354 ns against 0.32, on a scan enable net of the new
 flops and a buffer of the ECO's repair) and `frozen` (its first exception list; the corrected list passes 7 of 7
 alone). Setup at SS is +11.3 ps. Its own checks fail twice: the timing model of the new output bit `cfg_rdata[25]`
