@@ -297,21 +297,47 @@ $(BUILD_DIR)/7_2_groute.odb: $(BUILD_DIR)/7_2_groute.sha256
 	@echo "== ECO placement, repair and global route"
 	$(OPENROAD) -log $(LOGS)/7_2_groute.log flow/eco_groute.tcl
 
-# Route the changed nets
-$(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_2_groute.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
-	$(call stamp)
-
-$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
-	@echo "== ECO detailed route, one attempt a session"
-	rm -f $(BUILD_DIR)/reports/eco_droute_attempts.rpt $(BUILD_DIR)/7_3_droute_resume.odb
+# Detailed route of an ECO stage's changed nets, one attempt a session, up to four sessions
+# $(1) is the input database, $(2) the list of nets, $(3) the output database and $(4) the tag of the route's reports,
+# logs and resume database. A session that stops with DRT-1231 takes up the pins' cells' nets, writes
+# $(4)_resume.odb and exits with status 3, and the next session starts from it.
+define eco_droute
+	rm -f $(BUILD_DIR)/reports/$(4)_attempts.rpt $(BUILD_DIR)/$(4)_resume.odb
 	for session in 1 2 3 4; do \
-	    start=$$( [ $$session = 1 ] || echo $(BUILD_DIR)/7_3_droute_resume.odb ); \
+	    start=$$( [ $$session = 1 ] || echo $(BUILD_DIR)/$(4)_resume.odb ); \
 	    status=0; \
-	    ECO_DROUTE_START=$$start $(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/7_3_droute_$$session.log \
+	    ECO_DROUTE_INPUT=$(1) ECO_DROUTE_NETS=$(2) ECO_DROUTE_OUTPUT=$(3) ECO_DROUTE_TAG=$(4) \
+	        ECO_DROUTE_START=$$start $(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/$(4)_$$session.log \
 	        flow/eco_droute.tcl || status=$$?; \
 	    [ $$status = 3 ] || exit $$status; \
 	done; \
 	echo "eco_droute: four sessions stopped with DRT-1231"; exit 1
+endef
+
+# Route the changed nets
+$(BUILD_DIR)/7_3_droute.sha256: $(BUILD_DIR)/7_2_groute.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_3_droute.odb: $(BUILD_DIR)/7_3_droute.sha256
+	@echo "== ECO detailed route, one attempt a session"
+	$(call eco_droute,$(BUILD_DIR)/7_2_groute.odb,$(BUILD_DIR)/reports/eco_routed_nets.txt,$@,eco_droute)
+
+# Repair round on the routed ECO: slew and hold on the extracted wires, placement and global route of the repair
+$(BUILD_DIR)/7_4_repair.sha256: $(BUILD_DIR)/7_3_droute.odb flow/eco_repair.tcl flow/extract.tcl $(OPENROAD_SETUP) \
+    constraints/func.sdc FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_4_repair.odb: $(BUILD_DIR)/7_4_repair.sha256
+	@echo "== ECO repair round and its global route"
+	$(OPENROAD) -log $(LOGS)/7_4_repair.log flow/eco_repair.tcl
+
+# Route the repair round's nets
+$(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_4_repair.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
+	@echo "== ECO repair round's detailed route, one attempt a session"
+	$(call eco_droute,$(BUILD_DIR)/7_4_repair.odb,$(BUILD_DIR)/reports/eco_repair_routed_nets.txt,$@,eco_repair_droute)
 
 endif
 

@@ -1,14 +1,25 @@
 # ECO detailed route
 
 source flow/setup.tcl
-# ECO_DROUTE_START resumes from a database that an earlier session wrote (7_3_droute_resume.odb). A detailed_route
+# The ECO routes twice: the change from the global route stage (7_2_groute.odb, the nets in eco_routed_nets.txt) into
+# 7_3_droute.odb, and the repair round's change (7_4_repair.odb, eco_repair_routed_nets.txt) into 5_3_eco.odb.
+# ECO_DROUTE_INPUT, ECO_DROUTE_NETS and ECO_DROUTE_OUTPUT name them, and ECO_DROUTE_TAG names the route's reports
+# and its resume database.
+# ECO_DROUTE_START resumes from a database that an earlier session wrote (TAG_resume.odb). A detailed_route
 # called a third time in one session ran its search-and-repair passes in no time and left the count of the second
 # call's markers as it was (1,928), so a route that stopped is taken up again in a new session.
-set start_db [expr {[info exists ::env(ECO_DROUTE_START)] && $::env(ECO_DROUTE_START) ne "" ? $::env(ECO_DROUTE_START) : "$build_dir/7_2_groute.odb"}]
+proc env_or {name default} {
+    return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
+}
+set reports $build_dir/reports
+set input_db [env_or ECO_DROUTE_INPUT $build_dir/7_2_groute.odb]
+set nets_file [env_or ECO_DROUTE_NETS $reports/eco_routed_nets.txt]
+set output_db [env_or ECO_DROUTE_OUTPUT $build_dir/7_3_droute.odb]
+set tag [env_or ECO_DROUTE_TAG eco_droute]
+set start_db [env_or ECO_DROUTE_START $input_db]
 load_design $start_db
 set ::clock_tree_built 1
 read_sdc constraints/func.sdc
-set reports $build_dir/reports
 file mkdir $reports
 set block [ord::get_db_block]
 set start [clock seconds]
@@ -16,7 +27,7 @@ set start [clock seconds]
 # Check the guides of the nets to be routed
 # The detailed router leaves a net without guides open, so every routed net must have them; the global route stage
 # gives guides by script to any that the incremental global route left without.
-set list_file [open $reports/eco_routed_nets.txt]
+set list_file [open $nets_file]
 set unguided {}
 foreach name [split [string trim [read $list_file]] \n] {
     set net [$block findNet $name]
@@ -65,12 +76,12 @@ proc destroy_cell_wires {block pins} {
 # Route on 8 threads, as in the first routing, one attempt a session
 # A third detailed_route in one session ran its passes in no time and left stale markers, so each session makes one
 # attempt. When it stops with DRT-1231, the session takes up the nets of the pins' cells, writes
-# 7_3_droute_resume.odb and exits with status 3; make then starts the next session from that database, up to four.
+# TAG_resume.odb and exits with status 3; make then starts the next session from that database, up to four.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count 8
-set record [open $reports/eco_droute_attempts.rpt a]
+set record [open $reports/${tag}_attempts.rpt a]
 utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
+set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1} message]
 set route_log [utl::teeStringEnd]
 set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
     set pin
@@ -83,19 +94,19 @@ close $record
 if {$failed} {
     puts "eco_droute: stopped: $message"
     if {![llength $pins]} {
-        write_db $build_dir/7_3_droute_failed.odb
-        error "eco_droute: detailed route failed ($message); see $reports/eco_droute_attempts.rpt"
+        write_db $build_dir/${tag}_failed.odb
+        error "eco_droute: detailed route failed ($message); see $reports/${tag}_attempts.rpt"
     }
     puts "eco_droute: wires of [destroy_cell_wires $block $pins] more nets taken up"
-    write_db $build_dir/7_3_droute_resume.odb
+    write_db $build_dir/${tag}_resume.odb
     exit 3
 }
 set_thread_count $threads
 set violations [drt::detailed_route_num_drvs]
 puts "eco_droute: routed after [expr {[clock seconds] - $start}] s, $violations violations"
 if {$violations || ![design_is_routed -verbose]} {
-    write_db $build_dir/7_3_droute_failed.odb
-    error "eco_droute: $violations violations or open nets left; see $reports/eco_drc.rpt"
+    write_db $build_dir/${tag}_failed.odb
+    error "eco_droute: $violations violations or open nets left; see $reports/${tag}_drc.rpt"
 }
 
 # Fill the rows again and connect the supplies
@@ -103,11 +114,11 @@ filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
 check_placement -verbose
 global_connect
 
-utl::teeFileBegin $reports/eco_droute.rpt
+utl::teeFileBegin $reports/${tag}.rpt
 puts "router violations: $violations"
 report_wire_length -summary -detailed_route
 report_design_area
 utl::teeFileEnd
 
-write_db $build_dir/5_3_eco.odb
-puts "eco_droute: wrote $build_dir/5_3_eco.odb after [expr {[clock seconds] - $start}] s"
+write_db $output_db
+puts "eco_droute: wrote $output_db after [expr {[clock seconds] - $start}] s"
