@@ -297,10 +297,11 @@ $(BUILD_DIR)/7_2_groute.odb: $(BUILD_DIR)/7_2_groute.sha256
 	@echo "== ECO placement, repair and global route"
 	$(OPENROAD) -log $(LOGS)/7_2_groute.log flow/eco_groute.tcl
 
-# Detailed route of an ECO stage's changed nets, one attempt a session, up to four sessions
+# Detailed route of an ECO stage's changed nets, up to two attempts a session, up to four sessions
 # $(1) is the input database, $(2) the list of nets, $(3) the output database and $(4) the tag of the route's reports,
-# logs and resume database. A session that stops with DRT-1231 takes up the pins' cells' nets, writes
-# $(4)_resume.odb and exits with status 3, and the next session starts from it.
+# logs and resume database. A session whose first attempt stops with DRT-1231 takes up the pins' cells' nets and
+# routes again; if that attempt stops too or leaves markers, it writes $(4)_resume.odb and exits with status 3, and
+# the next session starts from it.
 define eco_droute
 	rm -f $(BUILD_DIR)/reports/$(4)_attempts.rpt $(BUILD_DIR)/$(4)_resume.odb
 	for session in 1 2 3 4; do \
@@ -319,7 +320,7 @@ $(BUILD_DIR)/7_3_droute.sha256: $(BUILD_DIR)/7_2_groute.odb flow/eco_droute.tcl 
 	$(call stamp)
 
 $(BUILD_DIR)/7_3_droute.odb: $(BUILD_DIR)/7_3_droute.sha256
-	@echo "== ECO detailed route, one attempt a session"
+	@echo "== ECO detailed route, up to two attempts a session"
 	$(call eco_droute,$(BUILD_DIR)/7_2_groute.odb,$(BUILD_DIR)/reports/eco_routed_nets.txt,$@,eco_droute)
 
 # Repair round on the routed ECO: slew and hold on the extracted wires, placement and global route of the repair
@@ -336,7 +337,7 @@ $(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_4_repair.odb flow/eco_droute.tcl $(O
 	$(call stamp)
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
-	@echo "== ECO repair round's detailed route, one attempt a session"
+	@echo "== ECO repair round's detailed route, up to two attempts a session"
 	$(call eco_droute,$(BUILD_DIR)/7_4_repair.odb,$(BUILD_DIR)/reports/eco_repair_routed_nets.txt,$@,eco_repair_droute)
 
 endif

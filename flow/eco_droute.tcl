@@ -7,7 +7,7 @@ source flow/setup.tcl
 # and its resume database.
 # ECO_DROUTE_START resumes from a database that an earlier session wrote (TAG_resume.odb). A detailed_route
 # called a third time in one session ran its search-and-repair passes in no time and left the count of the second
-# call's markers as it was (1,928), so a route that stopped is taken up again in a new session.
+# call's markers as it was (1,928), so a session calls the router at most twice.
 proc env_or {name default} {
     return [expr {[info exists ::env($name)] && $::env($name) ne "" ? $::env($name) : $default}]
 }
@@ -47,7 +47,7 @@ if {[llength $unguided]} {
 # A pin left without an access point stops the router (DRT-1231). The router raises it when it sets up a pin of a
 # net that one of its workers routes and finds none of the pin's access points inside the worker's box; pin access
 # itself had found points for every cell pin (the log's stdCellPinNoAp is 0). The pins are listed, their cells'
-# nets are taken up as well, and the route runs again in a new session.
+# nets are taken up as well, and the route runs again.
 proc destroy_cell_wires {block pins} {
     set nets [dict create]
     foreach pin $pins {
@@ -73,38 +73,60 @@ proc destroy_cell_wires {block pins} {
     return $count
 }
 
-# Route on 8 threads, as in the first routing, one attempt a session
-# A third detailed_route in one session ran its passes in no time and left stale markers, so each session makes one
-# attempt. When it stops with DRT-1231, the session takes up the nets of the pins' cells, writes
-# TAG_resume.odb and exits with status 3; make then starts the next session from that database, up to four.
+# Route on 8 threads, as in the first routing, up to two attempts a session
+# When a call stops with DRT-1231, the routing of its passes is not in the database: a new session started from a
+# database written after such a stop begins again from the global route (16,605 violations in its first pass against
+# 16,569 in the stopped session's). A second detailed_route in the same session runs its passes and leaves its
+# routing in the database, but a third ran its passes in no time and left stale markers. So the session takes up the
+# nets of the failing pins' cells and calls the router once more. If that second call completes with markers left, or
+# stops with DRT-1231 again, the session writes TAG_resume.odb (with the second call's routing where it completed)
+# and exits with status 3; make then starts the next session from that database, up to four.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_thread_count 8
-set record [open $reports/${tag}_attempts.rpt a]
-utl::teeStringBegin
-set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1} message]
-set route_log [utl::teeStringEnd]
-set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
-    set pin
-}]]
-puts $record "session from $start_db: [expr {$failed ? "stopped: $message" : "completed"}]"
-foreach pin $pins {
-    puts $record "  no access point: $pin"
-}
-close $record
-if {$failed} {
-    puts "eco_droute: stopped: $message"
-    if {![llength $pins]} {
-        write_db $build_dir/${tag}_failed.odb
-        error "eco_droute: detailed route failed ($message); see $reports/${tag}_attempts.rpt"
+proc route_attempt {reports tag start_db attempt} {
+    set record [open $reports/${tag}_attempts.rpt a]
+    utl::teeStringBegin
+    set failed [catch {detailed_route -output_drc $reports/${tag}_drc.rpt -verbose 1} message]
+    set route_log [utl::teeStringEnd]
+    set pins [lsort -unique [lmap {match pin} [regexp -all -inline {Pin (\S+) does not have access point} $route_log] {
+        set pin
+    }]]
+    set outcome [expr {$failed ? "stopped: $message" : "completed, [drt::detailed_route_num_drvs] violations"}]
+    puts $record "session from $start_db, attempt $attempt: $outcome"
+    foreach pin $pins {
+        puts $record "  no access point: $pin"
     }
-    puts "eco_droute: wires of [destroy_cell_wires $block $pins] more nets taken up"
-    write_db $build_dir/${tag}_resume.odb
-    exit 3
+    close $record
+    if {$failed} {
+        puts "eco_droute: attempt $attempt stopped: $message"
+        if {![llength $pins]} {
+            write_db $::build_dir/${tag}_failed.odb
+            error "eco_droute: detailed route failed ($message); see $reports/${tag}_attempts.rpt"
+        }
+    }
+    return [list $failed $pins]
+}
+lassign [route_attempt $reports $tag $start_db 1] failed pins
+set attempts 1
+if {$failed} {
+    puts "eco_droute: wires of [destroy_cell_wires $block $pins] more nets taken up; second attempt in this session"
+    lassign [route_attempt $reports $tag $start_db 2] failed pins
+    set attempts 2
+    if {$failed} {
+        puts "eco_droute: wires of [destroy_cell_wires $block $pins] more nets taken up"
+        write_db $build_dir/${tag}_resume.odb
+        exit 3
+    }
 }
 set_thread_count $threads
 set violations [drt::detailed_route_num_drvs]
 puts "eco_droute: routed after [expr {[clock seconds] - $start}] s, $violations violations"
 if {$violations || ![design_is_routed -verbose]} {
+    if {$attempts == 2} {
+        puts "eco_droute: second attempt left $violations violations; the next session resumes from its routing"
+        write_db $build_dir/${tag}_resume.odb
+        exit 3
+    }
     write_db $build_dir/${tag}_failed.odb
     error "eco_droute: $violations violations or open nets left; see $reports/${tag}_drc.rpt"
 }

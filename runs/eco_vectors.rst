@@ -239,3 +239,44 @@ exception list), ``slack`` and ``electrical`` fail as above, and ``record`` has 
 ``runs/signoff.csv`` (a run with ``--record`` was not made, since the run fails). ``routing`` and ``drc`` pass. The
 ECO's goals pass 8 of 8: 927 cells added (at most 1,500), 120 removed (300), 7 resized (500), 6 moved (500) and 9,046
 nets rerouted (15,000), against 146,443 cells and 149,077 nets. ``signoff run --release`` was not run.
+
+Repair round on the routed ECO
+------------------------------
+
+Commit ``5ce311c`` added the stage ``7_4_repair`` (``flow/eco_repair.tcl``) between the ECO's first detailed route
+(``7_3_droute.odb``) and the final stage, and a second detailed route of its changes into ``5_3_eco.odb``. It was run
+on the resumed route's database of the second build (copied to ``7_3_droute.odb``, its stamp written by hand). The
+stage extracts the routed wires in a session of its own and reads them back, then:
+
+.. code-block:: text
+
+   start (routed, extracted): SS setup WNS +11.3 ps; FF hold WNS -5.1 ps, TNS -17.7 ps; 39 slew misses at SS
+   output-path drivers over 100 ps of slew strengthened (same threshold voltage): 57
+   repair_design on the extracted wires: 16 buffers on 13 nets, 0 slew misses left
+   hold passes at FF (endpoints under 9 ps buffered towards 12 ps): 101, 41 and 27 buffers, 169 on 101 endpoints
+   estimate at the end of the session: SS setup WNS +11.3 ps, FF hold WNS +3.9 ps
+   185 cells added, 57 resized, 0 moved; 242 changed cells, 412 nets with changed pins, 1,586 neighbour cells,
+     82 nets passing over changed cells (4 clock nets); 3,755 nets to route
+
+The stage took 622 s after loading. Its hold estimate is pessimistic: a buffer's input net loses its extracted wire
+in the session, so the wire's delay falls out of the hold path. On ``fab_in_data[2]`` one buffer took the estimate from
+-3.1 ps to -7.4 ps, because the net's 14 ps of wire delay vanished and the flop's hold time rose from 2.1 ps to 5.5 ps
+with the sharper slew. Only the final stage's extraction tells the margin after the route.
+
+The repair round's route (``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco build/ivf_slice_eco/5_3_eco.odb``, 8 router
+threads, the flow's glibc thresholds):
+
+.. code-block:: text
+
+   session 1: pass 0 16,569 violations (24 min, peak 47,843 MB), pass 1 623,
+              pass 2 DRT-1231 on u_result_port.buffer_distance[258]/D; 5 nets taken up, exit status 3
+   session 2 (from eco_repair_droute_resume.odb): pass 0 16,605 violations
+
+DRT-1231 came again in the third pass, this time on the data input of a flop none of whose nets was in the list of
+routed nets: not a changed cell, not a neighbour. Session 2 began from the global route again (16,605 violations
+against 16,569), so a session that stops with DRT-1231 on its first router call leaves none of that call's routing in
+the database, whereas in the first ECO route a later call in the same session had left its routing there (the resumed
+session then read 21 violations). Session 2 was cut off in its first pass when the machine stopped, and the build
+folder did not survive. The route stage now makes up to two attempts a session: on DRT-1231 it takes up the pin's cell's
+nets and calls the router again in the same session; if that call stops too, or completes with markers left, the
+session writes ``TAG_resume.odb`` and make starts the next session from it.

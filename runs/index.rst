@@ -310,3 +310,24 @@ what followed.
      - 0 router violations
      - \-
      - eco_vectors.rst
+   * - Release 1.1 ECO repair round (``7_4_repair``) on the resumed route's database
+     - ``5ce311c``
+     - repair and its global route: 169 hold buffers, 16 slew buffers, 57 drivers strengthened; 3,755 nets to route
+     - +11.3
+     - 0
+     - +3.9 at FF, estimate in the session (-5.1 at its start)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, repair round's detailed route
+     - ``5ce311c``
+     - failed: DRT-1231 in pass 2 of session 1 (16,569 and 623 violations before it, peak 47,843 MB); session 2
+       started from the global route again and was cut off when the machine stopped
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
