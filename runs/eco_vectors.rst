@@ -280,3 +280,43 @@ session then read 21 violations). Session 2 was cut off in its first pass when t
 folder did not survive. The route stage now makes up to two attempts a session: on DRT-1231 it takes up the pin's cell's
 nets and calls the router again in the same session; if that call stops too, or completes with markers left, the
 session writes ``TAG_resume.odb`` and make starts the next session from it.
+
+Third build: release 1.0 again from synthesis
+---------------------------------------------
+
+The build folder did not survive the stop, so ``make final`` rebuilt release 1.0 from synthesis on commit ``60b079a``
+(the default ``ECO_ROUND=vt``, 4 threads a stage, 8 for the router), and the ECO's patched RTL was synthesized beside
+it (130,646 cells, as the release settings give). Stage ends, from the files' times:
+
+.. code-block:: text
+
+   synthesis 5 min, floorplan, scan and grid 6 min, global placement 42 min, stitch, repair and detailed placement
+   8 min, clock tree 30 min, global route 19 min (overflow 0)
+   detailed route: pin access 13 min 33 s; pass 0 31,170 violations after 63 min 58 s (peak 46,057 MB);
+   pass 1 3,413 after 67 min 55 s (peak 47,776 MB)
+
+The router's passes took about three times as long as on the machine of the earlier builds (pass 0 21 to 24 min):
+pass 0 used 7 h 31 min of processor time against 2 h 36 min there, with no paging while it ran (``vmstat``: no swap in
+or out; 2 to 3 GB of the router's memory in the swap file). This machine's cores are slower; the thread count and the
+scripts are those of release 1.0.
+
+DRT-1231 in the router's source
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Read in the router's worker set-up (``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``), not yet
+tested by a route. A worker takes the pins of a net that already has wires from the wires themselves: each wire end or
+via inside the worker's route box that touches a pin shape of the same net makes that pin one of the worker's pins.
+For each such pin the worker keeps only the pin's access points that lie inside its route box, and raises DRT-1231
+when none does. A net with wires kept from release 1.0 takes this path from the first pass on (the incremental mode of
+the first passes sets up nets that have initial routing this way), in every worker across the die, whether or not the
+ECO changed anything near it. A fresh route never meets the case, since its nets' wires end on access points that the
+same session computed.
+
+So a pin fails when a worker's edge crosses it with a wire or via of its net touching the pin on the inside and all
+its access points on the outside. The three pins that failed (``SI`` twice and ``D`` of ``SDFHx1`` flops) are
+horizontal M2 shapes 123 to 152 nm long with their access points spread along them. Pin access alone on the clock
+tree database (``pin_access``, 14 min 27 s, 1.1 GB, 591 unique cells and no pin without access) gave for
+``u_list_prefetcher.credit[1][1]/SI`` a shape from x = 196.541 to 196.664 um and access points from 196.569 to
+196.659 um (preferred 196.569 um), so a worker edge between 196.541 and 196.569 um with a touching wire end on the
+shape's left part would do it. Whether the 1.0 wires touch these pins away from their access points is read from the
+routed database once it is built.
