@@ -284,7 +284,7 @@ session writes ``TAG_resume.odb`` and make starts the next session from it.
 Third build: release 1.0 again from synthesis
 ---------------------------------------------
 
-The build folder did not survive the stop, so ``make final`` rebuilt release 1.0 from synthesis on commit ``60b079a``
+The build folder did not survive the stop, so ``make final`` rebuilt release 1.0 from synthesis on commit ``5ce311c``
 (the default ``ECO_ROUND=vt``, 4 threads a stage, 8 for the router), and the ECO's patched RTL was synthesized beside
 it (130,646 cells, as the release settings give). Stage ends, from the files' times:
 
