@@ -107,8 +107,15 @@ where release 1.0 had +0.3 ps), slew (31 pins at SS up to 0.354 ns against 0.32,
 flops and a buffer of the ECO's repair) and `frozen` (its first exception list; the corrected list passes 7 of 7
 alone). Setup at SS is +11.3 ps. Its own checks fail twice: the timing model of the new output bit `cfg_rdata[25]`
 reads 24 ps above the database at SS (limit 20), and chain 13 now holds 1,722 flops against 1,664 to 1,670 in the
-other `clk_core` chains (scan balance, spread limit 17). A repair round on the routed database and another incremental route are next, and
-`signoff run --release` was not run. The register is specified in the interface document; release 1.0 reads 0 at
+other `clk_core` chains (scan balance, spread limit 17). Since run E1 the ECO has a repair round on its routed database (`flow/eco_repair.tcl`, stage
+`7_4_repair`: 57 output-path drivers strengthened, 16 slew buffers and 169 hold buffers on 101 fabric endpoints,
+3,755 nets to route; runs/eco_vectors.rst) and a second incremental route of that change into `5_3_eco.odb`. That
+route stopped with DRT-1231 in its third pass on the data input of an unchanged flop none of whose nets was rerouted,
+and the machine stopped during its second session, so no database of the repaired ECO exists and run E1's figures
+stand. The route stage now calls the router a second time in the same session after DRT-1231, since a new session
+started from the global route again. The router's source shows when DRT-1231 arises (a worker's edge that crosses a
+pin with a kept wire touching it inside and all its access points outside); whether that is what happens here is not
+yet measured. `signoff run --release` was not run. The register is specified in the interface document; release 1.0 reads 0 at
 its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
 also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
 
