@@ -158,7 +158,7 @@ $(REPORTS)/placed.png: $(BUILD_DIR)/3_4_place.def flow/layout_picture.py
 CTS_INPUTS := flow/cts.tcl $(OPENROAD_SETUP) constraints/func.sdc
 GROUTE_INPUTS := flow/global_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 DROUTE_INPUTS := flow/detail_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
-ECO_INPUTS := flow/eco.tcl flow/extract.tcl $(OPENROAD_SETUP) constraints/func.sdc
+ECO_INPUTS := flow/eco.tcl flow/eco_split_pins.tcl flow/extract.tcl $(OPENROAD_SETUP) constraints/func.sdc
 FINAL_INPUTS := flow/final.tcl $(OPENROAD_SETUP) constraints/func.sdc
 
 .PHONY: cts route
@@ -289,7 +289,7 @@ $(BUILD_DIR)/7_1_patch.odb: $(BUILD_DIR)/7_1_patch.sha256
 	$(OPENROAD) -log $(LOGS)/7_1_patch.log flow/eco_patch.tcl
 
 # Place and repair the change, and route it globally
-$(BUILD_DIR)/7_2_groute.sha256: $(BUILD_DIR)/7_1_patch.odb $(BASE_DIR)/6_final_SS.spef flow/eco_groute.tcl \
+$(BUILD_DIR)/7_2_groute.sha256: $(BUILD_DIR)/7_1_patch.odb $(BASE_DIR)/6_final_SS.spef flow/eco_groute.tcl flow/eco_split_pins.tcl \
     $(OPENROAD_SETUP) constraints/func.sdc FORCE
 	$(call stamp)
 
@@ -324,7 +324,7 @@ $(BUILD_DIR)/7_3_droute.odb: $(BUILD_DIR)/7_3_droute.sha256
 	$(call eco_droute,$(BUILD_DIR)/7_2_groute.odb,$(BUILD_DIR)/reports/eco_routed_nets.txt,$@,eco_droute)
 
 # Repair round on the routed ECO: slew and hold on the extracted wires, placement and global route of the repair
-$(BUILD_DIR)/7_4_repair.sha256: $(BUILD_DIR)/7_3_droute.odb flow/eco_repair.tcl flow/extract.tcl $(OPENROAD_SETUP) \
+$(BUILD_DIR)/7_4_repair.sha256: $(BUILD_DIR)/7_3_droute.odb flow/eco_repair.tcl flow/eco_split_pins.tcl flow/extract.tcl $(OPENROAD_SETUP) \
     constraints/func.sdc FORCE
 	$(call stamp)
 

@@ -479,6 +479,14 @@ dict for {name inst} $neighbours {
         }
     }
 }
+# Take up as well the kept wires that would stop the detailed route with DRT-1231 (flow/eco_split_pins.tcl); their
+# nets keep the guides of the block's own global route, since none of their pins moved.
+source flow/eco_split_pins.tcl
+set split_nets [split_pin_nets $block $nets $reports/eco_split_pins.rpt]
+dict for {name net} $split_nets {
+    dict set nets $name $net
+}
+puts "eco: [dict size $split_nets] nets with a wire break point on a pin across a gcell line added to the route"
 proc destroy_wires {nets} {
     set count 0
     dict for {name net} $nets {

@@ -493,6 +493,14 @@ foreach net [$block getNets] {
     }
 }
 
+# Take up as well the kept wires that would stop the detailed route with DRT-1231 (flow/eco_split_pins.tcl)
+source flow/eco_split_pins.tcl
+set split_nets [split_pin_nets $block $nets $reports/eco_split_pins.rpt]
+dict for {name net} $split_nets {
+    dict set nets $name $net
+}
+puts "eco_groute: [dict size $split_nets] nets with a wire break point on a pin across a gcell line added to the route"
+
 # Route every listed net again globally
 # The global router starts only now, with every cell in its final place, so that its capacities take in the new
 # cells' obstructions; in the first ECO route it started before the new cells were placed. The incremental router

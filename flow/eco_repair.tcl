@@ -467,6 +467,14 @@ foreach net [$block getNets] {
     }
 }
 
+# Take up as well the kept wires that would stop the detailed route with DRT-1231 (flow/eco_split_pins.tcl)
+source flow/eco_split_pins.tcl
+set split_nets [split_pin_nets $block $nets $reports/eco_repair_split_pins.rpt]
+dict for {name net} $split_nets {
+    dict set nets $name $net
+}
+puts "eco_repair: [dict size $split_nets] nets with a wire break point on a pin across a gcell line added to the route"
+
 # Route every listed net again globally
 # The incremental global router routes again only nets whose pins have moved to another gcell since it started, so
 # one placed cell of each listed net is set two gcells aside while it starts and is then put back
