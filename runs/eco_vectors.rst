@@ -293,7 +293,10 @@ it (130,646 cells, as the release settings give). Stage ends, from the files' ti
    synthesis 5 min, floorplan, scan and grid 6 min, global placement 42 min, stitch, repair and detailed placement
    8 min, clock tree 30 min, global route 19 min (overflow 0)
    detailed route: pin access 13 min 33 s; pass 0 31,170 violations after 63 min 58 s (peak 46,057 MB);
-   pass 1 3,413 after 67 min 55 s (peak 47,776 MB)
+   pass 1 3,413 after 67 min 55 s (peak 47,776 MB); passes 2 to 4: 1,842, 38, 0 violations
+   detail_route: wrote build/ivf_slice/5_2_route.odb after 10912 s
+   eco: after the threshold repair, SS setup WNS 1.0 ps, TNS 0.0 ps; hold WNS 5.6 ps
+   eco: after the threshold repair, FF setup WNS 197.7 ps, TNS 0.0 ps; hold WNS 0.2 ps
 
 The router's passes took about three times as long as on the machine of the earlier builds (pass 0 21 to 24 min):
 pass 0 used 7 h 31 min of processor time against 2 h 36 min there, with no paging while it ran (``vmstat``: no swap in
@@ -318,5 +321,44 @@ horizontal M2 shapes 123 to 152 nm long with their access points spread along th
 tree database (``pin_access``, 14 min 27 s, 1.1 GB, 591 unique cells and no pin without access) gave for
 ``u_list_prefetcher.credit[1][1]/SI`` a shape from x = 196.541 to 196.664 um and access points from 196.569 to
 196.659 um (preferred 196.569 um), so a worker edge between 196.541 and 196.569 um with a touching wire end on the
-shape's left part would do it. Whether the 1.0 wires touch these pins away from their access points is read from the
-routed database once it is built.
+shape's left part would do it. The routed database was then read (a probe script run by hand, ``openroad -python``, not part of the flow).
+
+DRT-1231: the cause
+~~~~~~~~~~~~~~~~~~~
+
+The routed release 1.0 database stores each net's wire broken where the route that made it had its worker edges,
+which lie on the gcell grid (570 nm pitch here). At all three pins that stopped the ECO's routes, a gcell line crosses
+the pin's M2 shape and the net's M2 wire is broken exactly on that line, on the pin:
+
+.. code-block:: text
+
+   u_list_prefetcher.credit[1][1]/SI   pin M2 x 196.541-196.664 um, gcell line x = 196.650
+     wire M2 (196.641, 92.997) -> (196.650, 92.997) -> (196.929, 92.997)   access points x = 196.569 to 196.641
+   u_residual_unit.g_buffer[1].g_part[2].part_q[203]/SI   pin M2 x 192.545-192.668, gcell line x = 192.660
+     wire M2 (192.645, 116.217) -> (192.660, 116.217) -> (192.933, 116.217)
+   u_result_port.buffer_distance[258]/D   pin M2 x 312.350-312.502, gcell line x = 312.360
+     wire M2 (312.129, 86.517) -> (312.360, 86.517) -> (312.381, 86.517)   access points x = 312.363 to 312.471
+
+A worker whose edge lies on that line and that holds the break point (196.650 um) holds none of the pin's access
+points (all at 196.641 um or less), which is the condition under which the router raises DRT-1231. The ECO's passes
+shift the worker grid by whole gcells from pass to pass, so the failure came when a pass put a worker edge on such a
+line, the third pass in every case seen. Nets whose wires the ECO keeps are set up this way in every worker across the
+die, which is why unchanged flops far from the change stopped the route. A fresh route meets no such case, since it
+sets up its nets from their guides, and the flow's earlier guesses (cells at new site offsets, pin access not
+recomputed for moved neighbours, the order of legalization and global route) do not apply: pin access found points
+for every pin, and the failing pins' cells had not moved.
+
+``flow/eco_split_pins.tcl`` lists every such net: a break point of the net's wire on a gcell line, on a pin shape of
+the same net on the point's layer, where the shape reaches across the line. It does not read the access points, so it
+lists a superset of the pins that would stop the router. On the routed release 1.0 database it reads 148,246 routed
+nets in 32 s and lists 179 pins on 178 nets, among them the three above:
+
+.. code-block:: text
+
+   SDFHx1 SI 79, SE 31, D 29 (M2 pins); SRAM data pins 40 (M4)
+
+The ECO's global route stage, its repair round and the buffered repair round ``ECO_ROUND=1`` (``flow/eco.tcl``) now
+take up the wires of the listed nets that they would otherwise keep and route them again (in ``flow/eco.tcl`` on the
+guides of the block's own global route, which the routed database keeps, since none of their pins moved). The
+router's stop on DRT-1231 and the second attempt in the same session stay in the route stage as a guard. Whether the
+ECO then routes in one attempt is decided by the next ECO route, which was started on this commit.
