@@ -306,16 +306,12 @@ scripts are those of release 1.0.
 DRT-1231 in the router's source
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Read in the router's worker set-up (``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``), not yet
-tested by a route. A worker takes the pins of a net that already has wires from the wires themselves: each wire end or
+Read in the router's worker set-up (``FlexDRWorker::initNets_searchRepair`` and ``initNet_term_helper``). A worker takes the pins of a net that already has wires from the wires themselves: each wire end or
 via inside the worker's route box that touches a pin shape of the same net makes that pin one of the worker's pins.
 For each such pin the worker keeps only the pin's access points that lie inside its route box, and raises DRT-1231
 when none does. A net with wires kept from release 1.0 takes this path from the first pass on (the incremental mode of
 the first passes sets up nets that have initial routing this way), in every worker across the die, whether or not the
-ECO changed anything near it. A fresh route never meets the case, since its nets' wires end on access points that the
-same session computed.
-
-So a pin fails when a worker's edge crosses it with a wire or via of its net touching the pin on the inside and all
+ECO changed anything near it. So a pin fails when a worker's edge crosses it with a wire or via of its net touching the pin on the inside and all
 its access points on the outside. The three pins that failed (``SI`` twice and ``D`` of ``SDFHx1`` flops) are
 horizontal M2 shapes 123 to 152 nm long with their access points spread along them. Pin access alone on the clock
 tree database (``pin_access``, 14 min 27 s, 1.1 GB, 591 unique cells and no pin without access) gave for
@@ -343,8 +339,8 @@ A worker whose edge lies on that line and that holds the break point (196.650 um
 points (all at 196.641 um or less), which is the condition under which the router raises DRT-1231. The ECO's passes
 shift the worker grid by whole gcells from pass to pass, so the failure came when a pass put a worker edge on such a
 line, the third pass in every case seen. Nets whose wires the ECO keeps are set up this way in every worker across the
-die, which is why unchanged flops far from the change stopped the route. A fresh route meets no such case, since it
-sets up its nets from their guides, and the flow's earlier guesses (cells at new site offsets, pin access not
+die, which is why unchanged flops far from the change stopped the route. No route of the whole block met this; why
+the later passes of a fresh route, whose nets also have wires, do not was not read. The flow's earlier guesses (cells at new site offsets, pin access not
 recomputed for moved neighbours, the order of legalization and global route) do not apply: pin access found points
 for every pin, and the failing pins' cells had not moved.
 
