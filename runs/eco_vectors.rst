@@ -339,8 +339,8 @@ A worker whose edge lies on that line and that holds the break point (196.650 um
 points (all at 196.641 um or less), which is the condition under which the router raises DRT-1231. The ECO's passes
 shift the worker grid by whole gcells from pass to pass, so the failure came when a pass put a worker edge on such a
 line, the third pass in every case seen. Nets whose wires the ECO keeps are set up this way in every worker across the
-die, which is why unchanged flops far from the change stopped the route. No route of the whole block met this; why
-the later passes of a fresh route, whose nets also have wires, do not was not read. The flow's earlier guesses (cells at new site offsets, pin access not
+die, which is why unchanged flops far from the change stopped the route. No route of the whole block met this. Why
+the later passes of a fresh route, whose nets also have wires, escape it was not read. The flow's earlier guesses (cells at new site offsets, pin access not
 recomputed for moved neighbours, the order of legalization and global route) do not apply: pin access found points
 for every pin, and the failing pins' cells had not moved.
 
