@@ -315,9 +315,10 @@ ECO changed anything near it. So a pin fails when a worker's edge crosses it wit
 its access points on the outside. The three pins that failed (``SI`` twice and ``D`` of ``SDFHx1`` flops) are
 horizontal M2 shapes 123 to 152 nm long with their access points spread along them. Pin access alone on the clock
 tree database (``pin_access``, 14 min 27 s, 1.1 GB, 591 unique cells and no pin without access) gave for
-``u_list_prefetcher.credit[1][1]/SI`` a shape from x = 196.541 to 196.664 um and access points from 196.569 to
-196.659 um (preferred 196.569 um), so a worker edge between 196.541 and 196.569 um with a touching wire end on the
-shape's left part would do it. The routed database was then read (a probe script run by hand, ``openroad -python``, not part of the flow).
+``u_list_prefetcher.credit[1][1]/SI`` an M2 shape from x = 196.541 to 196.664 um with M2 access points at 196.569,
+196.605 and 196.641 um on its track (preferred 196.569 um); the list read from the database also holds the points
+of the same pin in other placements of the cell. The routed database was then read (a probe script run by hand,
+``openroad -python``, not part of the flow).
 
 DRT-1231: the cause
 ~~~~~~~~~~~~~~~~~~~
