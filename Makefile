@@ -221,7 +221,7 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb
 # Last repair round on extracted wires
 # ECO_ROUND=vt, the default, brings the SRAM leads into their window and repairs setup and hold by threshold swaps
 # alone, which need no routing. ECO_ROUND=1 repairs with buffers and routes the changes (its route stopped with
-# DRT-1231 in pass 2), ECO_ROUND=swap only takes the clock tree to SLVT, and ECO_ROUND=0 passes the routed database
+# DRT-1231 in pass 2 before flow/eco_split_pins.tcl, and was not run since), ECO_ROUND=swap only takes the clock tree to SLVT, and ECO_ROUND=0 passes the routed database
 # on unchanged, for a sign-off run of the block as routed.
 ECO_ROUND ?= vt
 $(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(ECO_INPUTS) FORCE

@@ -45,9 +45,9 @@ if {[llength $unguided]} {
 
 # Take up a stopped route's cells
 # A pin left without an access point stops the router (DRT-1231). The router raises it when it sets up a pin of a
-# net that one of its workers routes and finds none of the pin's access points inside the worker's box; pin access
-# itself had found points for every cell pin (the log's stdCellPinNoAp is 0). The pins are listed, their cells'
-# nets are taken up as well, and the route runs again.
+# net that one of its workers routes and finds none of the pin's access points inside the worker's box. The stages
+# that list the nets to route take up the kept wires that cause it (flow/eco_split_pins.tcl); this stays as a guard:
+# the pins are listed, their cells' nets are taken up as well, and the route runs again.
 proc destroy_cell_wires {block pins} {
     set nets [dict create]
     foreach pin $pins {

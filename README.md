@@ -113,9 +113,12 @@ other `clk_core` chains (scan balance, spread limit 17). Since run E1 the ECO ha
 route stopped with DRT-1231 in its third pass on the data input of an unchanged flop none of whose nets was rerouted,
 and the machine stopped during its second session, so no database of the repaired ECO exists and run E1's figures
 stand. The route stage now calls the router a second time in the same session after DRT-1231, since a new session
-started from the global route again. The router's source shows when DRT-1231 arises (a worker's edge that crosses a
-pin with a kept wire touching it inside and all its access points outside); whether that is what happens here is not
-yet measured. `signoff run --release` was not run. The register is specified in the interface document; release 1.0 reads 0 at
+started from the global route again. DRT-1231's cause is found (runs/eco_vectors.rst): a routed database stores wires broken at the
+router's worker edges, on the gcell lines, and where such a break point lies on a pin that reaches across its line, a
+later worker with its edge there holds the pin but none of its access points. On the routed release 1.0 database 178
+nets have such a pin, the three that stopped the ECO's routes among them; the ECO's stages and `ECO_ROUND=1` now take
+up their wires (`flow/eco_split_pins.tcl`). No ECO route has run with that change yet. `signoff run --release` was not
+run. The register is specified in the interface document; release 1.0 reads 0 at
 its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
 also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
 
@@ -130,9 +133,9 @@ Weaknesses that stay open although nothing fails:
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
 - The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block: its route stopped
-  with DRT-1231 twice in pass 2 (runs/eco_round.rst). It was not run again: the fixes made in the ECO's global route
-  stage (wires over new cells, neighbours in three rows, guides for every listed net) are not carried into
-  `flow/eco.tcl`, and the DRT-1231 that also stops the ECO's route is not understood. The test case kept from that run was on a machine that has
+  with DRT-1231 twice in pass 2 (runs/eco_round.rst). Its script now takes up the wires that cause DRT-1231, but it
+  was not run again, and the other fixes made in the ECO's global route stage (wires over new cells, neighbours in
+  three rows, guides for every listed net) are not carried into `flow/eco.tcl`. The test case kept from that run was on a machine that has
   since been replaced and is lost. The default round needs no routing, so a miss that only buffers can mend would
   need that round.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
