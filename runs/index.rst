@@ -331,3 +331,23 @@ what followed.
      - \-
      - \-
      - eco_vectors.rst
+   * - Release 1.0 rebuilt from synthesis (``make final``) on a slower machine
+     - ``5ce311c``
+     - final: route clean after 10,912 s (passes 31,170, 3,413, 1,842, 38, 0; peak 47,776 MB)
+     - +1.0
+     - 0
+     - +0.2 at FF (final stage)
+     - 0
+     - 0
+     - \-
+     - eco_vectors.rst
+   * - DRT-1231 probe: pin access on the clock tree database, wires of the routed 1.0 database
+     - ``8ad6b1e``
+     - 179 pins on 178 nets with a wire break point on a gcell line across the pin, the three failing pins among them
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
