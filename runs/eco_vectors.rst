@@ -359,3 +359,24 @@ take up the wires of the listed nets that they would otherwise keep and route th
 guides of the block's own global route, which the routed database keeps, since none of their pins moved). The
 router's stop on DRT-1231 and the second attempt in the same session stay in the route stage as a guard. Whether the
 ECO then routes in one attempt is decided by the next ECO route, which was started on this commit.
+
+Third build: the ECO's global route with the take-up
+----------------------------------------------------
+
+``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco build/ivf_slice_eco/7_3_droute.odb`` on commit ``0566f31`` (its detailed route on the scripts of ``143cdab``, whose changes after it are comments)
+(the release 1.0 repair round ran again, since ``flow/eco.tcl`` changed, and gave the same database, so the final
+stage did not run again). The patch and global route stages gave the second build's figures, and the take-up added
+147 nets (the other 31 of the 178 were among the nets to route already), the three failing pins' nets among them
+(``reports/eco_split_pins.rpt``):
+
+.. code-block:: text
+
+   eco_groute: repaired and legalized, SS setup WNS 11.8 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   eco_groute: repaired and legalized, FF setup WNS 198.4 ps, TNS 0.0 ps; hold WNS 9.0 ps, TNS 0.0 ps
+   eco_groute: 147 nets with a wire break point on a pin across a gcell line added to the route
+   eco_groute: 934 changed cells, 1454 nets with changed pins, 4506 neighbour cells, 217 nets passing over changed
+     cells (19 clock nets), wires of 8848 nets taken up, 9775 nets to route, 5045 cells set aside
+   eco_groute: 0 routed nets had no guides and got them by script
+   eco_groute: wrote build/ivf_slice_eco/7_2_groute.odb after 841 s
+
+The ECO's detailed route started at once.
