@@ -379,4 +379,7 @@ stage did not run again). The patch and global route stages gave the second buil
    eco_groute: 0 routed nets had no guides and got them by script
    eco_groute: wrote build/ivf_slice_eco/7_2_groute.odb after 841 s
 
-The ECO's detailed route started at once.
+The ECO's detailed route started at once (8 router threads, the flow's glibc thresholds). Its first pass ended with
+31,538 violations after 56 min 8 s (peak 47,832 MB; the second build's first attempt read 29,049 with 147 fewer nets).
+The session then ended while the second pass ran, so whether the route now passes its third pass without DRT-1231
+is not known, and no ECO database of this build exists beyond ``7_2_groute.odb``.

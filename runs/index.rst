@@ -351,3 +351,14 @@ what followed.
      - \-
      - \-
      - eco_vectors.rst
+   * - Release 1.1 ECO, third build: global route with the DRT-1231 take-up, then detailed route
+     - ``0566f31``
+     - global route: 147 nets added, 9,775 to route, 0 unguided; detailed route: pass 0 31,538 violations, peak
+       47,832 MB, cut off in pass 1 when the session ended
+     - +11.8 (global route)
+     - 0
+     - +9.0 at FF (global route)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst

@@ -117,7 +117,8 @@ started from the global route again. DRT-1231's cause is found (runs/eco_vectors
 router's worker edges, on the gcell lines, and where such a break point lies on a pin that reaches across its line, a
 later worker with its edge there holds the pin but none of its access points. On the routed release 1.0 database 178
 nets have such a pin, the three that stopped the ECO's routes among them; the ECO's stages and `ECO_ROUND=1` now take
-up their wires (`flow/eco_split_pins.tcl`). No ECO route has run with that change yet. `signoff run --release` was not
+up their wires (`flow/eco_split_pins.tcl`). An ECO route with that change was started (global route: 147 nets added, 9,775 to route; first
+pass 31,538 violations, peak 47,832 MB) and was cut off in its second pass, so it is not yet shown to route clean. `signoff run --release` was not
 run. The register is specified in the interface document; release 1.0 reads 0 at
 its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
 also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
