@@ -46,6 +46,31 @@ endef
 
 SIGNOFF_JOBS ?= 8
 
+# Router memory
+# With glibc's default, blocks of the router's workers stay in the heap after use; allocations of 1 MB and more
+# are mapped and returned instead, and the heap is trimmed above 4 MB. Every
+# detailed route takes these settings, the ECO's too.
+ROUTER_MALLOC := MALLOC_MMAP_THRESHOLD_=1048576 MALLOC_TRIM_THRESHOLD_=4194304
+
+# Detailed route of a change on a routed database (the ECO's two stages, and the block's buffered repair round), up
+# to two attempts a session, up to four sessions
+# $(1) is the input database, $(2) the list of nets, $(3) the output database and $(4) the tag of the route's reports,
+# logs and resume database. A session whose first attempt stops with DRT-1231 takes up the pins' cells' nets and
+# routes again; if that attempt stops too or leaves markers, it writes $(4)_resume.odb and exits with status 3, and
+# the next session starts from it.
+define eco_droute
+	rm -f $(BUILD_DIR)/reports/$(4)_attempts.rpt $(BUILD_DIR)/$(4)_resume.odb
+	for session in 1 2 3 4; do \
+	    start=$$( [ $$session = 1 ] || echo $(BUILD_DIR)/$(4)_resume.odb ); \
+	    status=0; \
+	    ECO_DROUTE_INPUT=$(1) ECO_DROUTE_NETS=$(2) ECO_DROUTE_OUTPUT=$(3) ECO_DROUTE_TAG=$(4) \
+	        ECO_DROUTE_START=$$start $(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/$(4)_$$session.log \
+	        flow/eco_droute.tcl || status=$$?; \
+	    [ $$status = 3 ] || exit $$status; \
+	done; \
+	echo "eco_droute: four sessions stopped with DRT-1231"; exit 1
+endef
+
 # Release 1.1 (the vector count ECO): its patch, its build folder and the release 1.0 folder it starts from
 ECO_PATCH := eco/vectors.patch
 ECO_DIR := build/$(DESIGN)_eco
@@ -182,11 +207,6 @@ $(BUILD_DIR)/5_1_groute.odb: $(BUILD_DIR)/5_1_groute.sha256
 	@echo "== global routing"
 	$(OPENROAD) -log $(LOGS)/5_1_groute.log flow/global_route.tcl
 
-# Router memory
-# With glibc's default, blocks of the router's workers stay in the heap after use; allocations of 1 MB and more
-# are mapped and returned instead, and the heap is trimmed above 4 MB.
-ROUTER_MALLOC := MALLOC_MMAP_THRESHOLD_=1048576 MALLOC_TRIM_THRESHOLD_=4194304
-
 # Router memory probe: the first pass of the route under a chosen allocator (runs/route_memory.rst)
 # ROUTER_ALLOC=glibc uses ROUTER_MALLOC above; ROUTER_ALLOC=jemalloc preloads the system's jemalloc with unused pages
 # returned within a second. The log and the resident-size samples go to $(LOGS)/route_memory_$(ROUTER_ALLOC).*.
@@ -220,10 +240,15 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb
 
 # Last repair round on extracted wires
 # ECO_ROUND=vt, the default, brings the SRAM leads into their window and repairs setup and hold by threshold swaps
-# alone, which need no routing. ECO_ROUND=1 repairs with buffers and routes the changes (its route stopped with
-# DRT-1231 in pass 2 before flow/eco_split_pins.tcl, and was not run since), ECO_ROUND=swap only takes the clock tree to SLVT, and ECO_ROUND=0 passes the routed database
-# on unchanged, for a sign-off run of the block as routed.
+# alone, which need no routing. ECO_ROUND=1 repairs with buffers, takes up and routes the change globally as the
+# ECO's stages do (flow/eco_takeup.tcl) and routes it in detail with flow/eco_droute.tcl (its earlier route, with the
+# take-up of the row alone and the router called in the same script, stopped with DRT-1231 in pass 2; the present
+# form has not been run). ECO_ROUND=swap only takes the clock tree to SLVT, and ECO_ROUND=0 passes the routed
+# database on unchanged, for a sign-off run of the block as routed.
 ECO_ROUND ?= vt
+ifeq ($(ECO_ROUND),1)
+ECO_INPUTS += flow/eco_takeup.tcl flow/eco_droute.tcl
+endif
 $(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef $(ECO_INPUTS) FORCE
 	$(call stamp,ECO_ROUND=$(ECO_ROUND))
 
@@ -238,8 +263,9 @@ else ifeq ($(ECO_ROUND),vt)
 	@echo "== repair round, threshold swaps only"
 	ECO_VT_ONLY=1 $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
 else
-	@echo "== repair round"
-	$(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	@echo "== repair round with buffers and its global route, then its detailed route"
+	$(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	$(call eco_droute,$(BUILD_DIR)/5_3_eco_groute.odb,$(REPORTS)/eco_round_routed_nets.txt,$@,eco_round_droute)
 endif
 
 else
@@ -289,31 +315,13 @@ $(BUILD_DIR)/7_1_patch.odb: $(BUILD_DIR)/7_1_patch.sha256
 	$(OPENROAD) -log $(LOGS)/7_1_patch.log flow/eco_patch.tcl
 
 # Place and repair the change, and route it globally
-$(BUILD_DIR)/7_2_groute.sha256: $(BUILD_DIR)/7_1_patch.odb $(BASE_DIR)/6_final_SS.spef flow/eco_groute.tcl flow/eco_split_pins.tcl \
+$(BUILD_DIR)/7_2_groute.sha256: $(BUILD_DIR)/7_1_patch.odb $(BASE_DIR)/6_final_SS.spef flow/eco_groute.tcl flow/eco_takeup.tcl flow/eco_split_pins.tcl \
     $(OPENROAD_SETUP) constraints/func.sdc FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/7_2_groute.odb: $(BUILD_DIR)/7_2_groute.sha256
 	@echo "== ECO placement, repair and global route"
 	$(OPENROAD) -log $(LOGS)/7_2_groute.log flow/eco_groute.tcl
-
-# Detailed route of an ECO stage's changed nets, up to two attempts a session, up to four sessions
-# $(1) is the input database, $(2) the list of nets, $(3) the output database and $(4) the tag of the route's reports,
-# logs and resume database. A session whose first attempt stops with DRT-1231 takes up the pins' cells' nets and
-# routes again; if that attempt stops too or leaves markers, it writes $(4)_resume.odb and exits with status 3, and
-# the next session starts from it.
-define eco_droute
-	rm -f $(BUILD_DIR)/reports/$(4)_attempts.rpt $(BUILD_DIR)/$(4)_resume.odb
-	for session in 1 2 3 4; do \
-	    start=$$( [ $$session = 1 ] || echo $(BUILD_DIR)/$(4)_resume.odb ); \
-	    status=0; \
-	    ECO_DROUTE_INPUT=$(1) ECO_DROUTE_NETS=$(2) ECO_DROUTE_OUTPUT=$(3) ECO_DROUTE_TAG=$(4) \
-	        ECO_DROUTE_START=$$start $(ROUTER_MALLOC) $(OPENROAD) -log $(LOGS)/$(4)_$$session.log \
-	        flow/eco_droute.tcl || status=$$?; \
-	    [ $$status = 3 ] || exit $$status; \
-	done; \
-	echo "eco_droute: four sessions stopped with DRT-1231"; exit 1
-endef
 
 # Route the changed nets
 $(BUILD_DIR)/7_3_droute.sha256: $(BUILD_DIR)/7_2_groute.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
@@ -324,7 +332,7 @@ $(BUILD_DIR)/7_3_droute.odb: $(BUILD_DIR)/7_3_droute.sha256
 	$(call eco_droute,$(BUILD_DIR)/7_2_groute.odb,$(BUILD_DIR)/reports/eco_routed_nets.txt,$@,eco_droute)
 
 # Repair round on the routed ECO: slew and hold on the extracted wires, placement and global route of the repair
-$(BUILD_DIR)/7_4_repair.sha256: $(BUILD_DIR)/7_3_droute.odb flow/eco_repair.tcl flow/eco_split_pins.tcl flow/extract.tcl $(OPENROAD_SETUP) \
+$(BUILD_DIR)/7_4_repair.sha256: $(BUILD_DIR)/7_3_droute.odb flow/eco_repair.tcl flow/eco_takeup.tcl flow/eco_split_pins.tcl flow/extract.tcl $(OPENROAD_SETUP) \
     constraints/func.sdc FORCE
 	$(call stamp)
 
@@ -552,9 +560,13 @@ integration-figures: $(SIGNOFF_DIR)/report.json $(SIGNOFF_DIR)/drc/violations.tx
 	    --run "$(SIGNOFF_RUN)" --include $(INTEGRATION_INCLUDE)
 
 # Continuous integration
-# The function checks, then the flow through scan stitching after global placement, the early sign-off run and the
-# own checks on that database. Each part fails the target on its own verdict.
-ci: ci-function ci-flow ci-early ci-checks
+# The function checks beside the flow through scan stitching after global placement, then the early sign-off run and
+# the own checks on that database. Each part fails the target on its own verdict. Neither of the first two needs the
+# other, so they run side by side (sign-off's SIGNOFF_JOBS processes and the flow's THREADS threads, 12 of a 15-core
+# machine); in a row, as before, CI took 4,374 s at the last landing.
+ci:
+	$(MAKE) -j2 ci-function ci-flow
+	$(MAKE) -j2 ci-early ci-checks
 
 ci-function:
 	@echo "== sign-off: lock, design, bench, coverage, mutants; four-state reset check"

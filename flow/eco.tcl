@@ -9,22 +9,6 @@ file mkdir $reports
 set block [ord::get_db_block]
 set start [clock seconds]
 
-# Describe each net by its pins, their cells and the cells' places
-proc net_pins {block} {
-    set found {}
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        dict set found [$net getName] [lsort $pins]
-    }
-    return $found
-}
-
 # Rename nets that share a name with an instance
 # The SRAM clock taps and repeaters share their names with their output nets, and the output registers theirs with
 # port nets once escapes are removed. A SPEF reader takes such a net's nodes for the instance's pins and leaves the
@@ -359,22 +343,26 @@ if {[info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY)} {
     puts "eco: wrote $build_dir/5_3_eco.odb after the threshold repair after [expr {[clock seconds] - $start}] s"
     exit
 }
+# The buffered round (ECO_ROUND=1) writes its repaired and globally routed database, 5_3_eco_groute.odb, and the list
+# of nets to route, eco_round_routed_nets.txt; the route stage (flow/eco_droute.tcl, as in the ECO) then routes
+# them into 5_3_eco.odb. With nothing to repair the list is empty and the route stage passes the database on.
+source flow/eco_takeup.tcl
 if {!$setup_failing && !$hold_failing && !$electrical} {
     puts "eco: nothing to repair"
-    write_db $build_dir/5_3_eco.odb
-    puts "eco: wrote $build_dir/5_3_eco.odb unchanged after [expr {[clock seconds] - $start}] s"
+    close [open $reports/eco_round_routed_nets.txt w]
+    write_db $build_dir/5_3_eco_groute.odb
+    puts "eco: wrote $build_dir/5_3_eco_groute.odb unchanged after [expr {[clock seconds] - $start}] s"
     exit
 }
 
-# Open the routing for changes
-set_routing_layers -signal M2-M7 -clock M4-M7
+# Open the rows for changes
+# The incremental global route starts only once every changed cell is placed (flow/eco_takeup.tcl).
 remove_fillers
-set before [net_pins $block]
+set before [eco_takeup::net_pins $block]
 set locked {}
 foreach inst [$block getInsts] {
     dict set locked [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
-global_route -start_incremental
 
 # Repair on extracted wires
 # The changed nets are timed without wires until they are routed again (EST-0027), so setup is repaired with 10 ps
@@ -431,123 +419,23 @@ foreach inst [$block getInsts] {
 }
 check_placement -verbose
 
-# Take up the wires of every net whose pins changed
-set after [net_pins $block]
-set changed_nets {}
-dict for {name pins} $after {
-    if {[dict exists $before $name] && [dict get $before $name] eq $pins} continue
-    lappend changed_nets $name
+# Report the estimate on the extracted wires, the changed nets without wires
+foreach corner {SS FF} {
+    puts [format "eco: repaired, %s setup WNS %.1f ps, TNS %.1f ps; hold WNS %.1f ps, TNS %.1f ps" $corner \
+        [sta::worst_slack -scene $corner -max] [sta::total_negative_slack -scene $corner -max] \
+        [sta::worst_slack -scene $corner -min] [sta::total_negative_slack -scene $corner -min]]
 }
-puts "eco: [llength $changed_nets] nets changed"
 
-# Take up the wires of the changed cells' neighbours too
-# The incremental route computes pin access again only for changed cells. An unchanged flop beside a new buffer kept
-# access points that the buffer's pins now block, and the route stopped with DRT-1231 on its scan enable pin.
-# Every cell whose row neighbour within 1 um is new, resized or moved has its nets routed again.
-set row_height [[lindex [$block getRows] 0] getSite]
-set row_height [$row_height getHeight]
-set reach [expr {1 * [$block getDbUnitsPerMicron]}]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend by_row [expr {[$box yMin] / $row_height}] [list $inst [$box xMin] [$box xMax]]
-}
-set neighbours {}
+# Take up the wires of every net that the round touches and route them again globally, as the ECO's stages do
+# (flow/eco_takeup.tcl says why each net is listed). The changed cells are the new, resized and moved ones.
+set changed {}
 foreach inst [$block getInsts] {
     set name [$inst getName]
     if {[dict exists $locked $name] && [lindex [dict get $locked $name] 0] eq [[$inst getMaster] getName] \
         && [lindex [dict get $locked $name] 2] eq [$inst getLocation]} continue
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    foreach other [dict get $by_row [expr {[$box yMin] / $row_height}]] {
-        lassign $other neighbour x0 x1
-        if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $neighbour ne $inst} {
-            dict set neighbours [$neighbour getName] $neighbour
-        }
-    }
+    lappend changed $inst
 }
-set nets [dict create]
-foreach name $changed_nets {
-    dict set nets $name [$block findNet $name]
-}
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-# Take up as well the kept wires that would stop the detailed route with DRT-1231 (flow/eco_split_pins.tcl); their
-# nets keep the guides of the block's own global route, since none of their pins moved.
-source flow/eco_split_pins.tcl
-set split_nets [split_pin_nets $block $nets $reports/eco_split_pins.rpt]
-dict for {name net} $split_nets {
-    dict set nets $name $net
-}
-puts "eco: [dict size $split_nets] nets with a wire break point on a pin across a gcell line added to the route"
-proc destroy_wires {nets} {
-    set count 0
-    dict for {name net} $nets {
-        set wire [$net getWire]
-        if {$wire ne "NULL"} {
-            odb::dbWire_destroy $wire
-            incr count
-        }
-    }
-    return $count
-}
-puts "eco: [dict size $neighbours] neighbour cells, wires of [destroy_wires $nets] nets taken up"
-global_route -end_incremental -congestion_report_file $reports/congestion_eco.rpt
-
-# Route the changes on 8 threads, as in the first routing
-# A pin left without an access point stops the router (DRT-1231). Its cell's nets are then taken up as well and the
-# route runs again, up to three times. A round that still fails writes its database and the router's lines apart and
-# stops, so the routed database stays as it was.
-set_thread_count 8
-for {set attempt 1} {1} {incr attempt} {
-    utl::teeStringBegin
-    set failed [catch {detailed_route -output_drc $reports/eco_drc.rpt -verbose 1} message]
-    set route_log [utl::teeStringEnd]
-    if {!$failed} break
-    set pins [regexp -all -inline {Pin (\S+) does not have access point} $route_log]
-    puts "eco: detailed route attempt $attempt stopped: $message"
-    if {$attempt == 3 || ![llength $pins]} {
-        write_db $build_dir/5_3_eco_failed.odb
-        set record [open $reports/eco_failure.rpt w]
-        puts $record "detailed route stopped after $attempt attempts: $message"
-        foreach {match pin} $pins {
-            puts $record "no access point: $pin"
-        }
-        close $record
-        error "eco: detailed route failed ($message); see $reports/eco_failure.rpt and $build_dir/5_3_eco_failed.odb"
-    }
-    set nets [dict create]
-    foreach {match pin} $pins {
-        set inst [$block findInst [string range $pin 0 [expr {[string last / $pin] - 1}]]]
-        if {$inst eq "NULL"} {
-            error "eco: cell of $pin not found"
-        }
-        foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-                dict set nets [$net getName] $net
-            }
-        }
-    }
-    puts "eco: wires of [destroy_wires $nets] more nets taken up"
-}
-set_thread_count $threads
-puts "eco: routed after [expr {[clock seconds] - $start}] s, [drt::detailed_route_num_drvs] violations"
-if {![design_is_routed -verbose]} {
-    error "eco: some nets are not routed"
-}
-
-# Fill and connect the supplies
-filler_placement {DECAP*_ASAP7_75t_* FILLER*_ASAP7_75t_*}
-check_placement -verbose
-global_connect
-
-write_db $build_dir/5_3_eco.odb
-puts "eco: wrote $build_dir/5_3_eco.odb after [expr {[clock seconds] - $start}] s"
+eco_takeup::route $block $changed $before eco $reports/eco_split_pins.rpt $reports/eco_round_routed_nets.txt \
+    $reports/congestion_eco.rpt
+write_db $build_dir/5_3_eco_groute.odb
+puts "eco: wrote $build_dir/5_3_eco_groute.odb after [expr {[clock seconds] - $start}] s"

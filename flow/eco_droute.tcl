@@ -2,7 +2,9 @@
 
 source flow/setup.tcl
 # The ECO routes twice: the change from the global route stage (7_2_groute.odb, the nets in eco_routed_nets.txt) into
-# 7_3_droute.odb, and the repair round's change (7_4_repair.odb, eco_repair_routed_nets.txt) into 5_3_eco.odb.
+# 7_3_droute.odb, and the repair round's change (7_4_repair.odb, eco_repair_routed_nets.txt) into 5_3_eco.odb. The
+# block's buffered repair round (ECO_ROUND=1) routes its change (5_3_eco_groute.odb, eco_round_routed_nets.txt) into
+# 5_3_eco.odb the same way.
 # ECO_DROUTE_INPUT, ECO_DROUTE_NETS and ECO_DROUTE_OUTPUT name them, and ECO_DROUTE_TAG names the route's reports
 # and its resume database.
 # ECO_DROUTE_START resumes from a database that an earlier session wrote (TAG_resume.odb). A detailed_route
@@ -28,8 +30,10 @@ set start [clock seconds]
 # The detailed router leaves a net without guides open, so every routed net must have them; the global route stage
 # gives guides by script to any that the incremental global route left without.
 set list_file [open $nets_file]
+set names [split [string trim [read $list_file]] \n]
+close $list_file
 set unguided {}
-foreach name [split [string trim [read $list_file]] \n] {
+foreach name $names {
     set net [$block findNet $name]
     if {$net eq "NULL"} {
         error "eco_droute: net $name is not in the database"
@@ -38,9 +42,16 @@ foreach name [split [string trim [read $list_file]] \n] {
         lappend unguided $name
     }
 }
-close $list_file
 if {[llength $unguided]} {
     error "eco_droute: [llength $unguided] nets to be routed have no guides: $unguided"
+}
+
+# A round that changed nothing (flow/eco.tcl, ECO_ROUND=1, with nothing to repair) lists no nets and kept its fill:
+# its database goes on as it is.
+if {![llength $names]} {
+    write_db $output_db
+    puts "eco_droute: no nets to route; wrote $output_db unchanged"
+    exit 0
 }
 
 # Take up a stopped route's cells

@@ -106,29 +106,13 @@ proc report_slack {label} {
 }
 report_slack "routed"
 
-# Describe each cell and each net as routed
-proc net_pins {block} {
-    set found [dict create]
-    foreach net [$block getNets] {
-        if {[$net getSigType] in {POWER GROUND}} continue
-        set pins {}
-        foreach iterm [$net getITerms] {
-            set inst [$iterm getInst]
-            lappend pins [list [$inst getName] [[$iterm getMTerm] getName] [[$inst getMaster] getName] \
-                [$inst getLocation] [$inst getOrient]]
-        }
-        foreach bterm [$net getBTerms] {
-            lappend pins [list PIN [$bterm getName]]
-        }
-        dict set found [$net getName] [lsort $pins]
-    }
-    return $found
-}
+# Describe each cell and each net as routed (flow/eco_takeup.tcl)
+source flow/eco_takeup.tcl
 set base_cells [dict create]
 foreach inst [$block getInsts] {
     dict set base_cells [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
 }
-set base_nets [net_pins $block]
+set base_nets [eco_takeup::net_pins $block]
 
 proc changed_cells {block base_cells} {
     set changed {}
@@ -361,229 +345,13 @@ puts "eco_repair: $added cells added, $resized resized, $moved moved; $hold_cell
 report_slack "repaired"
 utl::teeFileEnd
 
-# Take up the wires of every net whose pins changed, of the changed cells' neighbours within 1 um in their row and
-# the rows above and below, and of every net with an M1 or M2 wire or a V1 or V2 via over a changed cell
-# (flow/eco_groute.tcl says why each is needed)
-set nets [dict create]
-dict for {name pins} [net_pins $block] {
-    if {[dict exists $base_nets $name] && [dict get $base_nets $name] eq $pins} continue
-    dict set nets $name [$block findNet $name]
-}
-set changed_count [dict size $nets]
-set reach [expr {1 * $dbu}]
-set by_row [dict create]
-foreach inst [$block getInsts] {
-    if {[[$inst getMaster] isBlock]} continue
-    set box [$inst getBBox]
-    dict lappend by_row [expr {[$box yMin] / $row_height}] [list $inst [$box xMin] [$box xMax]]
-}
-set neighbours [dict create]
-foreach inst $changed {
-    set box [$inst getBBox]
-    set row [expr {[$box yMin] / $row_height}]
-    foreach near [list [expr {$row - 1}] $row [expr {$row + 1}]] {
-        if {![dict exists $by_row $near]} continue
-        foreach other [dict get $by_row $near] {
-            lassign $other neighbour x0 x1
-            if {$x1 >= [$box xMin] - $reach && $x0 <= [$box xMax] + $reach && $neighbour ne $inst} {
-                dict set neighbours [$neighbour getName] $neighbour
-            }
-        }
-    }
-}
-dict for {name inst} $neighbours {
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
-            dict set nets [$net getName] $net
-        }
-    }
-}
-set grow [expr {$dbu / 10}]
-set bucket [expr {2 * $dbu}]
-set boxes {}
-array set buckets {}
-foreach inst $changed {
-    set box [$inst getBBox]
-    set index [llength $boxes]
-    lappend boxes [list [expr {[$box xMin] - $grow}] [expr {[$box yMin] - $grow}] [expr {[$box xMax] + $grow}] \
-        [expr {[$box yMax] + $grow}]]
-    for {set i [expr {([$box xMin] - $grow) / $bucket}]} {$i <= ([$box xMax] + $grow) / $bucket} {incr i} {
-        for {set j [expr {([$box yMin] - $grow) / $bucket}]} {$j <= ([$box yMax] + $grow) / $bucket} {incr j} {
-            lappend buckets($i,$j) $index
-        }
-    }
-}
-proc over_changed {x0 y0 x1 y1} {
-    global bucket boxes buckets
-    for {set i [expr {$x0 / $bucket}]} {$i <= $x1 / $bucket} {incr i} {
-        for {set j [expr {$y0 / $bucket}]} {$j <= $y1 / $bucket} {incr j} {
-            if {![info exists buckets($i,$j)]} continue
-            foreach index $buckets($i,$j) {
-                lassign [lindex $boxes $index] cx0 cy0 cx1 cy1
-                if {$x0 < $cx1 && $x1 > $cx0 && $y0 < $cy1 && $y1 > $cy0} {
-                    return 1
-                }
-            }
-        }
-    }
-    return 0
-}
-set path_itr [odb::dbWirePathItr]
-set path [odb::dbWirePath]
-set path_shape [odb::dbWirePathShape]
-set passing 0
-set passing_clock 0
-foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND} || [dict exists $nets [$net getName]]} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    set hit 0
-    $path_itr begin $wire
-    while {!$hit && [$path_itr getNextPath $path]} {
-        while {[$path_itr getNextShape $path_shape]} {
-            set shape [odb::dbWirePathShape_shape_get $path_shape]
-            if {[$shape isVia]} {
-                set via [$shape getTechVia]
-                if {$via eq "NULL"} {
-                    set via [$shape getVia]
-                }
-                if {$via eq "NULL" || [[$via getBottomLayer] getName] ni {M1 M2}} continue
-            } elseif {[[$shape getTechLayer] getName] ni {M1 M2}} {
-                continue
-            }
-            if {[over_changed [$shape xMin] [$shape yMin] [$shape xMax] [$shape yMax]]} {
-                set hit 1
-                break
-            }
-        }
-    }
-    if {$hit} {
-        dict set nets [$net getName] $net
-        incr passing
-        if {[$net getSigType] eq "CLOCK"} {
-            incr passing_clock
-        }
-    }
-}
-
-# Take up as well the kept wires that would stop the detailed route with DRT-1231 (flow/eco_split_pins.tcl)
-source flow/eco_split_pins.tcl
-set split_nets [split_pin_nets $block $nets $reports/eco_repair_split_pins.rpt]
-dict for {name net} $split_nets {
-    dict set nets $name $net
-}
-puts "eco_repair: [dict size $split_nets] nets with a wire break point on a pin across a gcell line added to the route"
-
-# Route every listed net again globally
-# The incremental global router routes again only nets whose pins have moved to another gcell since it started, so
-# one placed cell of each listed net is set two gcells aside while it starts and is then put back
-# (flow/eco_groute.tcl).
-set anchors [dict create]
-foreach inst [concat $changed [dict values $neighbours]] {
-    if {[$inst getPlacementStatus] ne "PLACED"} continue
-    foreach iterm [$inst getITerms] {
-        set net [$iterm getNet]
-        if {$net ne "NULL" && [dict exists $nets [$net getName]]} {
-            dict set anchors [$inst getName] $inst
-            break
-        }
-    }
-}
-set unanchored {}
-dict for {name net} $nets {
-    set found {}
-    foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {[dict exists $anchors [$inst getName]]} {
-            set found $inst
-            break
-        }
-        if {$found eq "" && [$inst getPlacementStatus] eq "PLACED"} {
-            set found $inst
-        }
-    }
-    if {$found eq ""} {
-        lappend unanchored $name
-    } else {
-        dict set anchors [$found getName] $found
-    }
-}
-if {[llength $unanchored]} {
-    puts "eco_repair: [llength $unanchored] listed nets have no placed cell to set aside: $unanchored"
-}
-set aside [expr {2 * [lindex [[$block getGCellGrid] getGridX] 1]}]
-set core [$block getCoreArea]
-set places [dict create]
-dict for {name inst} $anchors {
-    lassign [$inst getLocation] x y
-    dict set places $name [list $x $y]
-    set step [expr {$x + $aside + [[$inst getMaster] getWidth] <= [$core xMax] ? $aside : -$aside}]
-    $inst setLocation [expr {$x + $step}] $y
-}
-set_routing_layers -signal M2-M7 -clock M4-M7
-global_route -start_incremental
-dict for {name inst} $anchors {
-    $inst setLocation {*}[dict get $places $name]
-}
-set destroyed 0
-dict for {name net} $nets {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-        incr destroyed
-    }
-}
-set line "eco_repair: [llength $changed] changed cells, $changed_count nets with changed pins,\
-    [dict size $neighbours] neighbour cells, $passing nets passing over changed cells ($passing_clock clock nets),\
-    wires of $destroyed nets taken up, [dict size $nets] nets to route, [dict size $anchors] cells set aside"
-puts $line
+# Take up the wires of every net that the repair touches and route them again globally, as the ECO's global route
+# stage does (flow/eco_takeup.tcl says why each net is listed)
+set line [eco_takeup::route $block $changed $base_nets eco_repair $reports/eco_repair_split_pins.rpt \
+    $reports/eco_repair_routed_nets.txt $reports/congestion_eco_repair.rpt]
 set report [open $reports/eco_repair.rpt a]
 puts $report $line
 close $report
-set list_file [open $reports/eco_repair_routed_nets.txt w]
-foreach name [lsort [dict keys $nets]] {
-    puts $list_file $name
-}
-close $list_file
-global_route -end_incremental -congestion_report_file $reports/congestion_eco_repair.rpt
-
-# Give guides to routed nets that the global router left without (flow/eco_groute.tcl)
-proc gcell_box {grid_x grid_y box} {
-    set x0 [lindex $grid_x 0]
-    set y0 [lindex $grid_y 0]
-    foreach x $grid_x { if {$x <= [$box xMin]} { set x0 $x } }
-    foreach y $grid_y { if {$y <= [$box yMin]} { set y0 $y } }
-    set x1 [lindex $grid_x end]
-    set y1 [lindex $grid_y end]
-    foreach x [lreverse $grid_x] { if {$x >= [$box xMax]} { set x1 $x } }
-    foreach y [lreverse $grid_y] { if {$y >= [$box yMax]} { set y1 $y } }
-    return [list $x0 $y0 $x1 $y1]
-}
-set tech [[ord::get_db] getTech]
-set grid_x [[$block getGCellGrid] getGridX]
-set grid_y [[$block getGCellGrid] getGridY]
-set unguided {}
-dict for {name net} $nets {
-    if {[llength [$net getGuides]] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} continue
-    if {[llength [$net getBTerms]]} {
-        error "eco_repair: net $name has a port and no guides"
-    }
-    lappend unguided $name
-    set boxes {}
-    foreach iterm [$net getITerms] {
-        lappend boxes [gcell_box $grid_x $grid_y [[$iterm getInst] getBBox]]
-    }
-    foreach pin_box $boxes {
-        odb::dbGuide_create $net [$tech findLayer M1] [$tech findLayer M2] [odb::new_Rect {*}$pin_box] 0
-    }
-    set all [list [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 0}]] \
-        [tcl::mathfunc::min {*}[lmap b $boxes {lindex $b 1}]] [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 2}]] \
-        [tcl::mathfunc::max {*}[lmap b $boxes {lindex $b 3}]]]
-    odb::dbGuide_create $net [$tech findLayer M2] [$tech findLayer M3] [odb::new_Rect {*}$all] 0
-    odb::dbGuide_create $net [$tech findLayer M3] [$tech findLayer M2] [odb::new_Rect {*}$all] 0
-}
-puts "eco_repair: [llength $unguided] routed nets had no guides and got them by script: $unguided"
 
 write_db $build_dir/7_4_repair.odb
 puts "eco_repair: wrote $build_dir/7_4_repair.odb after [expr {[clock seconds] - $start}] s"

@@ -141,8 +141,8 @@ reused, its inputs unchanged). Global route, 495 s:
      cells (19 clock nets), wires of 8701 nets taken up, 9628 nets to route, 4901 cells set aside
    eco_groute: 0 routed nets had no guides and got them by script
 
-Detailed route, one session with three attempts, 12,130 s, peak 47,826 MB (8 threads, glibc with the flow's
-thresholds):
+Detailed route, one session with three attempts, 12,130 s, peak 47,826 MB (8 threads, glibc with its
+default thresholds, see "Router settings of the ECO's routes" below):
 
 .. code-block:: text
 
@@ -163,7 +163,8 @@ Second build: the route resumed in a new session
 
 ``ECO_DROUTE_START=build/ivf_slice_eco/7_3_droute_attempt3.odb`` (a copy of the first session's
 ``7_3_droute_failed.odb``) with ``flow/eco_droute.tcl`` of commit ``200cd1b``, started by hand with the stage's
-settings (4 threads for the session, 8 for the router, the flow's glibc thresholds). Its first pass read the first
+settings (4 threads for the session, 8 for the router; glibc's thresholds as the ECO's make gave them, see
+"Router settings of the ECO's routes" below). Its first pass read the first
 session's routing with 21 violations, not 1,928:
 
 .. code-block:: text
@@ -264,7 +265,7 @@ in the session, so the wire's delay falls out of the hold path. On ``fab_in_data
 with the sharper slew. Only the final stage's extraction tells the margin after the route.
 
 The repair round's route (``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco build/ivf_slice_eco/5_3_eco.odb``, 8 router
-threads, the flow's glibc thresholds):
+threads, glibc's default thresholds):
 
 .. code-block:: text
 
@@ -379,7 +380,44 @@ stage did not run again). The patch and global route stages gave the second buil
    eco_groute: 0 routed nets had no guides and got them by script
    eco_groute: wrote build/ivf_slice_eco/7_2_groute.odb after 841 s
 
-The ECO's detailed route started at once (8 router threads, the flow's glibc thresholds). Its first pass ended with
+The ECO's detailed route started at once (8 router threads, glibc's default thresholds). Its first pass ended with
 31,538 violations after 56 min 8 s (peak 47,832 MB; the second build's first attempt read 29,049 with 147 fewer nets).
 The session then ended while the second pass ran, so whether the route now passes its third pass without DRT-1231
 is not known, and no ECO database of this build exists beyond ``7_2_groute.odb``.
+
+Fourth build: one take-up for every route of a change
+------------------------------------------------------
+
+The build folder did not survive the stop again, so release 1.0 is rebuilt from synthesis (below). Before the ECO's
+stages ran again, the take-up of the ECO's global route stage (nets with changed pins, neighbours in three rows,
+wires over changed cells, kept wire breaks on pins, cells set aside for the incremental global router, guides by
+script) moved into one procedure, ``flow/eco_takeup.tcl``, which the ECO's global route stage, its repair round and the
+block's buffered repair round (``ECO_ROUND=1``, ``flow/eco.tcl``) now share. ``ECO_ROUND=1`` had kept an older form:
+neighbours in the cell's row only, no wires over changed cells, the incremental global route started before the
+repair (so that nets whose pins stayed in their gcells got no new guides), and three ``detailed_route`` calls in one
+session, of which the third does no work. It now stops after its global route (``5_3_eco_groute.odb`` and
+``reports/eco_round_routed_nets.txt``) and make routes the change with ``flow/eco_droute.tcl``, as the ECO does. A round
+with nothing to repair lists no nets, and the route stage then passes its database on.
+
+A smoke test of the procedure (a probe script, not part of the flow) on the block's global route database of this
+build, with five flops moved by one site, ran it to the end: 25 nets with changed pins, 51 neighbour cells, 148 nets to
+route, 56 cells set aside, none without guides (that database has no wires, so the wire scans found nothing).
+
+Router settings of the ECO's routes
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The Makefile defined the router's glibc thresholds (``ROUTER_MALLOC``) in the part that the ECO's make
+(``ECO_MODE=1``) leaves out, so every ECO route so far ran with glibc's default thresholds, not with the flow's, as
+the records above first said (they are corrected). Their peaks (47,826 to 47,843 MB) equal the block's route with the
+thresholds (47,776 to 47,835 MB), which agrees with the earlier finding that the thresholds do not move the peak
+(runs/route_memory.rst). The definition now stands where both parts read it, so from this build on every route takes
+the same settings.
+
+CI
+~~
+
+The function checks alone took 1,096 s on this machine (``make ci-function``, beside the flow's synthesis and
+placement), and the flow to scan stitching 49 min at 4 threads (synthesis 3 min, floorplan, scan and grid 4 min,
+global placement 41 min). At 6 threads, beside the block's clock tree and global route, the same part took 3,197 s, so
+more threads do not shorten it here. ``make ci`` now runs the function checks and the flow side by side, then the
+early sign-off run and the own checks side by side; the global placement still keeps CI well past its 20-minute aim.
