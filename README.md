@@ -134,11 +134,11 @@ Weaknesses that stay open although nothing fails:
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
 - The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block: its route stopped
-  with DRT-1231 twice in pass 2 (runs/eco_round.rst). Its script now takes up the wires that cause DRT-1231, but it
-  was not run again, and the other fixes made in the ECO's global route stage (wires over new cells, neighbours in
-  three rows, guides for every listed net) are not carried into `flow/eco.tcl`. The test case kept from that run was on a machine that has
-  since been replaced and is lost. The default round needs no routing, so a miss that only buffers can mend would
-  need that round.
+  with DRT-1231 twice in pass 2 (runs/eco_round.rst). It now takes up and routes its change globally with the same
+  procedure as the ECO's stages (`flow/eco_takeup.tcl`, which also takes up the wires that cause DRT-1231) and routes
+  it in detail with the ECO's route stage (`flow/eco_droute.tcl`), but that form has not been run. The test case kept
+  from the first run was on a machine that has since been replaced and is lost. The default round needs no routing,
+  so a miss that only buffers can mend would need that round.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
@@ -146,8 +146,9 @@ any synthesis, and 4 lanes are the fewest that meet the throughput. The four lan
 at about 3,300 flops each against the 7,500 cells planned for a whole lane (runs/synth_trial.rst), and the block has
 25,068 registers in all.
 
-CI (`make ci`) runs the function checks with mutants, the flow through global placement and scan stitching, the early
-sign-off run and the own checks.
+CI (`make ci`) runs the function checks with mutants beside the flow through global placement and scan stitching,
+then the early sign-off run and the own checks. Global placement alone takes about 41 minutes on a 15-core machine of
+this kind, so CI stays well past its 20-minute aim (runs/eco_vectors.rst, "CI").
 
 ## Tools
 
