@@ -268,6 +268,28 @@ else
 	$(call eco_droute,$(BUILD_DIR)/5_3_eco_groute.odb,$(REPORTS)/eco_round_routed_nets.txt,$@,eco_round_droute)
 endif
 
+# The buffered repair round on a copy of the routed block, in a folder of its own
+# The release is built with the default round. make round1 runs ECO_ROUND=1's script on a copy of the block's routed
+# database in ROUND1_DIR and routes its change in detail there, so that the round can be shown to route clean while
+# the release's build stays as it is. make round1-groute stops after the round's global route; make round1 starts
+# from that database when it exists.
+ROUND1_DIR := build/$(DESIGN)_round1
+.PHONY: round1 round1-groute round1-droute
+round1-groute: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef
+	@echo "== buffered repair round on a copy of the routed block, in $(ROUND1_DIR)"
+	rm -rf $(ROUND1_DIR)
+	mkdir -p $(ROUND1_DIR)/logs $(ROUND1_DIR)/reports
+	cp $^ $(ROUND1_DIR)/
+	BUILD_DIR=$(ROUND1_DIR) $(OPENROAD) -log $(ROUND1_DIR)/logs/5_3_eco.log flow/eco.tcl
+
+round1:
+	test -f $(ROUND1_DIR)/5_3_eco_groute.odb || $(MAKE) round1-groute
+	$(MAKE) BUILD_DIR=$(ROUND1_DIR) round1-droute
+
+round1-droute:
+	@echo "== detailed route of the buffered repair round in $(BUILD_DIR)"
+	$(call eco_droute,$(BUILD_DIR)/5_3_eco_groute.odb,$(REPORTS)/eco_round_routed_nets.txt,$(BUILD_DIR)/5_3_eco.odb,eco_round_droute)
+
 else
 # Release 1.1 build: the vector count ECO on the release 1.0 database
 # A recursive make with ECO_MODE=1 and BUILD_DIR=$(ECO_DIR) builds the ECO's stages in place of the block's own, so
