@@ -403,6 +403,76 @@ A smoke test of the procedure (a probe script, not part of the flow) on the bloc
 build, with five flops moved by one site, ran it to the end: 25 nets with changed pins, 51 neighbour cells, 148 nets to
 route, 56 cells set aside, none without guides (that database has no wires, so the wire scans found nothing).
 
+Fourth build: release 1.0 again from synthesis
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make final`` on commit ``0a038cf`` (the default ``ECO_ROUND=vt``, 4 threads a stage, 8 for the router), on a machine
+of the same kind as the third build's, from an empty build folder. Stage ends, from the files' times (start 11:24):
+
+.. code-block:: text
+
+   synthesis 11:27, floorplan, scan and grid 11:32, global placement 12:13 (41 min), stitch, repair and detailed
+   placement 12:21, clock tree 12:52 (31 min), global route 13:10 (18 min; overflow 0)
+   detailed route: pin access 12 min 48 s; pass 0 31,170 violations after 50 min 32 s; pass 1 3,413 after
+   54 min 23 s; pass 2 1,842 after 23 min 39 s; pass 3 38 after 8 min 48 s; pass 4 0 after 18 s
+   [INFO DRT-0267] cpu time = 17:08:25, elapsed time = 02:17:47, memory = 42058.08 (MB), peak = 47774.10 (MB)
+   detail_route: routed after 9126 s, 0 violations
+   eco: after the threshold repair, SS setup WNS 1.0 ps, TNS 0.0 ps; hold WNS 5.6 ps
+   eco: after the threshold repair, FF setup WNS 197.7 ps, TNS 0.0 ps; hold WNS 0.2 ps
+   final: done after 353 s; GDS at 16:10, 4 h 47 min from the start
+
+The route's violations after each pass, and the repair round's figures, equal the third build's, so the release
+rebuilds the same on this machine; the route took 9,126 s against 10,912 s there, with a peak of 47,774 MB against
+47,776 MB.
+
+Fourth build: the ECO's patch and global route with the shared take-up
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco build/ivf_slice_eco/7_2_groute.odb`` on commit ``ed74b64`` (the take-up
+in ``flow/eco_takeup.tcl``) on the rebuilt release 1.0 database gave the third build's figures, count for count, so the
+move into the shared procedure changed nothing in the ECO's global route:
+
+.. code-block:: text
+
+   eco_groute: repaired and legalized, SS setup WNS 11.8 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   eco_groute: repaired and legalized, FF setup WNS 198.4 ps, TNS 0.0 ps; hold WNS 9.0 ps, TNS 0.0 ps
+   eco_groute: 147 nets with a wire break point on a pin across a gcell line added to the route
+   eco_groute: 934 changed cells, 1454 nets with changed pins, 4506 neighbour cells, 217 nets passing over changed
+     cells (19 clock nets), wires of 8848 nets taken up, 9775 nets to route, 5045 cells set aside
+   eco_groute: 0 routed nets had no guides and got them by script:
+   eco_groute: wrote build/ivf_slice_eco/7_2_groute.odb after 653 s
+
+The ECO's detailed route was not started in this session: on this machine it needs about as long as the block's own
+route (its first pass alone took 56 min in the third build), which would have run past the session's end.
+
+Fourth build: the buffered repair round on a copy of the routed block
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``ECO_ROUND=1``'s script (``flow/eco.tcl`` without ``ECO_VT_ONLY``) was run by hand, as ``make round1-groute`` runs it,
+on a copy of this build's routed database and its parasitics in ``build/ivf_slice_round1``, three times. Each run read
+the routed block as the default round does (SS setup WNS -9.1 ps, 37 failing endpoints; FF hold WNS -2.7 ps) and
+stopped in its setup repair, before any change:
+
+.. code-block:: text
+
+   commit ed74b64 (no incremental global route open during the repair):
+     Signal 11 received ... grt::GlobalRouter::addDirtyNet(odb::dbNet*) <- grt::GRouteDbCbk::instItermsDirty
+     <- odb::dbInst::swapMaster <- rsz::BaseMove::replaceCell <- rsz::VTSwapSpeedMove::doMove
+   the earlier order (global_route -start_incremental before the repair, closed after legalization):
+     [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place15149/Y' and net 'net15149' at grid
+     (33345, 93765): found route to 1 pins, expected 24
+   no incremental route open, repair_timing -setup with -skip_vt_swap -skip_crit_vt_swap:
+     the same signal 11, from rsz::SizeUpMove::doMove
+
+So on this machine's OpenROAD the round cannot resize a cell in that session: with an incremental global route open,
+the resizer times the routed nets from global routes that the routed database does not hold, and without one, the
+global router's database callback is registered but holds no routing, and the first cell swap crashes in it. The ECO's
+global route stage, whose repair resized 2 cells in ``repair_design`` without a crash, and its repair round, which
+swaps 57 drivers by ``dbInst::swapMaster`` directly, did not meet it; what registers the callback in this session was
+not found. The script is left in the form of commit ``ed74b64`` (the first of the three), so ``ECO_ROUND=1`` stays
+open: it does not get through its repair, and its route, the aim of the change above, was not reached. The default
+round (threshold swaps by the script's own ``swapMaster`` calls) ran clean in the same build.
+
 Router settings of the ECO's routes
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -362,3 +362,35 @@ what followed.
      - \-
      - \-
      - eco_vectors.rst
+   * - Release 1.0, fourth build from synthesis (empty build folder)
+     - ``0a038cf``
+     - final: route clean after 9,126 s (passes 31,170, 3,413, 1,842, 38, 0; peak 47,774 MB); 4 h 47 min to GDS
+     - +1.0
+     - 0
+     - +0.2 at FF (final stage)
+     - 0
+     - 0
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, fourth build: patch and global route with the shared take-up
+     - ``ed74b64``
+     - global route: the third build's figures (147 nets added, 9,775 to route, 0 unguided), 653 s; detailed route
+       not started
+     - +11.8 (global route)
+     - 0
+     - +9.0 at FF (global route)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
+   * - Buffered repair round (``ECO_ROUND=1``) on a copy of the fourth build's routed block, three runs
+     - ``ed74b64``
+     - stopped in the setup repair: signal 11 in the global router's callback on the first cell swap (twice), or
+       RSZ-0074 with an incremental global route open
+     - -9.1 (routed, before repair)
+     - -17.7
+     - -2.7 at FF (routed)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst

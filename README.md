@@ -118,7 +118,11 @@ router's worker edges, on the gcell lines, and where such a break point lies on 
 later worker with its edge there holds the pin but none of its access points. On the routed release 1.0 database 178
 nets have such a pin, the three that stopped the ECO's routes among them; the ECO's stages and `ECO_ROUND=1` now take
 up their wires (`flow/eco_split_pins.tcl`). An ECO route with that change was started (global route: 147 nets added, 9,775 to route; first
-pass 31,538 violations, peak 47,832 MB) and was cut off in its second pass, so it is not yet shown to route clean. `signoff run --release` was not
+pass 31,538 violations, peak 47,832 MB) and was cut off in its second pass, so it is not yet shown to route clean. In
+the fourth build (commit `ed74b64`, runs/eco_vectors.rst) release 1.0 was rebuilt from synthesis with the same route
+(0 violations after 9,126 s, peak 47,774 MB) and repair figures, and the ECO's global route, now through the take-up
+procedure that its repair round and `ECO_ROUND=1` share (`flow/eco_takeup.tcl`), gave the third build's figures; its
+detailed route was not started, since on this machine it needs about as long as the block's own. `signoff run --release` was not
 run. The register is specified in the interface document; release 1.0 reads 0 at
 its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
 also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
@@ -133,12 +137,14 @@ Weaknesses that stay open although nothing fails:
   the block inside a top was run, so how much hold the top loses is not known.
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
-- The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block: its route stopped
-  with DRT-1231 twice in pass 2 (runs/eco_round.rst). It now takes up and routes its change globally with the same
-  procedure as the ECO's stages (`flow/eco_takeup.tcl`, which also takes up the wires that cause DRT-1231) and routes
-  it in detail with the ECO's route stage (`flow/eco_droute.tcl`), but that form has not been run. The test case kept
-  from the first run was on a machine that has since been replaced and is lost. The default round needs no routing,
-  so a miss that only buffers can mend would need that round.
+- The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block. Its route
+  stopped with DRT-1231 twice in pass 2 (runs/eco_round.rst). It now takes up and routes its change with the same
+  procedure as the ECO's stages (`flow/eco_takeup.tcl`, which also takes up the wires that cause DRT-1231) and the
+  ECO's route stage (`make round1` runs it on a copy of the routed block), but on the fourth build's routed block it
+  stopped in its setup repair, before any change: the resizer's first cell swap crashes in the global router's
+  database callback (signal 11), and with an incremental global route open the resizer stops with RSZ-0074
+  (runs/eco_vectors.rst). The cause was not found. The default round needs no routing, so a miss that only buffers can
+  mend would need that round.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
