@@ -82,7 +82,9 @@ Closed in run D: setup and hold in both modes at SS, TT and FF, slew and capacit
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation with BIST, power, IR drop and
 the die area, by the sign-off command; and the own checks listed above.
 
-`signoff/pending` is empty: no check of the sign-off and no own check fails.
+`signoff/pending` holds no row of release 1.0: no check of its sign-off and no own check fails. It lists release
+1.1's misses from run E1, the ECO's last whole sign-off run: hold at FF and slew (`ivf_slice_eco:slack`,
+`ivf_slice_eco:electrical`), the missing 1.1 record row, and the own checks' scan balance and timing model.
 
 **Release 1.0 is commit `4c28b6e`.** `signoff run signoff/ivf_slice.toml --release` on run D's build gives
 `SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels`, with `faults` (the six own checks seen
