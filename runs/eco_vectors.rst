@@ -469,7 +469,11 @@ the resizer times the routed nets from global routes that the routed database do
 global router's database callback is registered but holds no routing, and the first cell swap crashes in it. The ECO's
 global route stage, whose repair resized 2 cells in ``repair_design`` without a crash, and its repair round, which
 swaps 57 drivers by ``dbInst::swapMaster`` directly, did not meet it; what registers the callback in this session was
-not found. The script is left in the form of commit ``ed74b64`` (the first of the three), so ``ECO_ROUND=1`` stays
+not found. A probe script (not part of the flow) reduced it further: loading the routed database
+``5_2_route.odb``, reading the constraints and its parasitics and calling ``repair_timing -setup -repair_tns 100
+-setup_margin 10`` crashes the same way on its first move (signal 11, ``VTSwapSpeedMove``), and so it does with the
+guides of all 148,246 nets cleared first (on a later move). So the crash needs no step of the round's own script. The
+script is left in the form of commit ``ed74b64`` (the first of the three), so ``ECO_ROUND=1`` stays
 open: it does not get through its repair, and its route, the aim of the change above, was not reached. The default
 round (threshold swaps by the script's own ``swapMaster`` calls) ran clean in the same build.
 
