@@ -663,41 +663,18 @@ proc distance {a b} {
     return [expr {abs($ax - $bx) + abs($ay - $by)}]
 }
 
-# Splice each clock's new registers into its nearest chain
-# The new run goes between two neighbours of one chain where it adds the least wire. A chain's last register is
-# never moved, so no chain ends on a new register or a synchronizer's first stage.
-set chain_report {}
-foreach clock [lsort -unique [dict values $domain_of]] {
-    set members [lmap inst [dict keys $domain_of] {expr {[dict get $domain_of $inst] eq $clock ? $inst : [continue]}}]
-    set run [serpentine $members]
-    set best ""
-    set best_cost 1e18
-    dict for {chain order} $chains {
-        if {[clock_root [[[lindex $order 0] findITerm CLK] getNet]] ne $clock} continue
-        for {set index 0} {$index < [llength $order] - 1} {incr index} {
-            set before [lindex $order $index]
-            set after [lindex $order [expr {$index + 1}]]
-            set link [distance $before $after]
-            foreach candidate [list $run [lreverse $run]] {
-                set cost [expr {[distance $before [lindex $candidate 0]] + [distance [lindex $candidate end] $after] - $link}]
-                if {$cost < $best_cost} {
-                    set best_cost $cost
-                    set best [list $chain $index $candidate]
-                }
-            }
-        }
-    }
-    if {$best eq ""} {
-        fail "no scan chain is clocked by $clock"
-    }
-    lassign $best chain index run
+# Splice a run of new registers into a chain after the register at index
+# The pin that fed the next register of the chain is moved to the run's last output. The trace is kept up to date,
+# so that a later run can go into the same chain.
+proc splice {chain index run} {
+    global chains next_of
     set order [dict get $chains $chain]
     set before [lindex $order $index]
-    set after [lindex $order [expr {$index + 1}]]
-    set moved [lindex [dict get $next_of [[$before findITerm QN] getNet]] 1]
     set previous [[$before findITerm QN] getNet]
+    lassign [dict get $next_of $previous] after moved
     foreach inst $run {
         [$inst findITerm SI] connect $previous
+        dict set next_of $previous [list $inst [$inst findITerm SI]]
         set previous [[$inst findITerm QN] getNet]
         if {$previous eq "NULL"} {
             set previous [new_net]
@@ -706,9 +683,70 @@ foreach clock [lsort -unique [dict values $domain_of]] {
     }
     $moved disconnect
     $moved connect $previous
+    dict set next_of $previous [list $after $moved]
     dict set chains $chain [concat [lrange $order 0 $index] $run [lrange $order [expr {$index + 1}] end]]
-    lappend chain_report [format "chain %2d (%s): %d new registers after %s, %d -> %d" $chain $clock [llength $run] \
-        [string map {\\ {}} [$before getName]] [llength $order] [llength [dict get $chains $chain]]]
+    return $before
+}
+
+# Splice each clock's new registers into its nearest chains
+# A run goes between two neighbours of a chain where it adds the least wire. The core chains are balanced to 1% of
+# their mean length (the floorplan check's scan balance), so a chain takes new registers only up to one less than
+# that above the shortest chain of its clock, and a clock's registers are split over several chains when one has no
+# room for them all. Pieces are cut from either end of the run in its placement order. A chain's last register is
+# never moved, so no chain ends on a new register or a synchronizer's first stage.
+set chain_report {}
+foreach clock [lsort -unique [dict values $domain_of]] {
+    set members [lmap inst [dict keys $domain_of] {expr {[dict get $domain_of $inst] eq $clock ? $inst : [continue]}}]
+    set remaining [serpentine $members]
+    set own {}
+    dict for {chain order} $chains {
+        if {[clock_root [[[lindex $order 0] findITerm CLK] getNet]] eq $clock} {
+            lappend own $chain
+        }
+    }
+    if {![llength $own]} {
+        fail "no scan chain is clocked by $clock"
+    }
+    set lengths [lmap chain $own {llength [dict get $chains $chain]}]
+    set mean [expr {double([::tcl::mathop::+ {*}$lengths] + [llength $remaining]) / [llength $own]}]
+    set allowance [expr {max(1, int(ceil(0.01 * $mean)))}]
+    set cap [expr {[llength $own] > 1 ? [tcl::mathfunc::min {*}$lengths] + $allowance - 1 : 1e9}]
+    while {[llength $remaining]} {
+        set best ""
+        set best_cost 1e18
+        foreach chain $own {
+            set order [dict get $chains $chain]
+            set room [expr {min($cap - [llength $order], [llength $remaining])}]
+            if {$room < 1} continue
+            set pieces [list [lrange $remaining 0 [expr {$room - 1}]] [lrange $remaining end-[expr {$room - 1}] end]]
+            for {set index 0} {$index < [llength $order] - 1} {incr index} {
+                set before [lindex $order $index]
+                set after [lindex $order [expr {$index + 1}]]
+                set link [distance $before $after]
+                foreach piece $pieces side {head tail} {
+                    foreach candidate [list $piece [lreverse $piece]] {
+                        set cost [expr {[distance $before [lindex $candidate 0]] \
+                            + [distance [lindex $candidate end] $after] - $link}]
+                        if {$cost < $best_cost} {
+                            set best_cost $cost
+                            set best [list $chain $index $candidate $side]
+                        }
+                    }
+                }
+            }
+        }
+        if {$best eq ""} {
+            fail "no chain of $clock has room for [llength $remaining] more registers (cap $cap)"
+        }
+        lassign $best chain index run side
+        set length [llength [dict get $chains $chain]]
+        set before [splice $chain $index $run]
+        set count [llength $run]
+        set remaining [expr {$side eq "head" ? [lrange $remaining $count end] \
+            : [lrange $remaining 0 end-$count]}]
+        lappend chain_report [format "chain %2d (%s): %d new registers after %s, %d -> %d" $chain $clock $count \
+            [string map {\\ {}} [$before getName]] $length [llength [dict get $chains $chain]]]
+    }
 }
 
 # Check every pin of the new cells
