@@ -364,6 +364,16 @@ foreach inst [$block getInsts] {
     dict set locked [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 
+# Load the stored global routes into the router
+# The resizer times the nets that it changes on global routes and hooks the global router's callbacks, but loads no
+# routes. In a session that starts from a routed database its first swap then crashes the router (signal 11 in
+# addDirtyNet), and with an incremental global route open it finds no route (RSZ-0074). have_routes loads the guides,
+# and the take-up opens the incremental global route only after the repair (runs/eco_vectors.rst).
+set_routing_layers -signal M2-M7 -clock M4-M7
+if {![grt::have_routes]} {
+    error "eco: a net has no guides, so the global router holds no routes for the repair"
+}
+
 # Repair on extracted wires
 # The changed nets are timed without wires until they are routed again (EST-0027), so setup is repaired with 10 ps
 # to spare, and hold with 8 ps, as at global route.
