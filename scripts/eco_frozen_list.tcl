@@ -48,11 +48,25 @@ dict for {name place} $base {
 # sink (clock_tree), and fails on an exception that matches no change. So the list takes the added registers, the
 # release 1.0 registers whose logic the ECO changes, and the start cells moved or removed; the added gates
 # and buffers are no change that the check names. The release 1.0 registers with changed logic are the twelve bits of
-# reg_rdata, whose read multiplexer takes the new register, and u_fabric_ingress.in_data[471], the register after the
-# 52 new scan flops of chain 13 (ECO_SCAN_NEXT), which makes the 13 changes that the check read on the first whole
-# run of this configuration. cfg_rdata[4], after the new flops of chain 15, is not named by the check. Resized cells
-# that kept their place are no placement change.
-set scan_next [expr {[info exists ::env(ECO_SCAN_NEXT)] ? $::env(ECO_SCAN_NEXT) : {u_fabric_ingress.in_data\[471\]}}]
+# reg_rdata, whose read multiplexer takes the new register, and the clk_core registers after each run of new scan
+# flops, which the patch lists in reports/eco_scan_next.txt (SCAN_NEXT_FILE). The clk_cfg register after the new
+# flops of chain 15 (cfg_rdata[4]) was not named by the check on the first whole run of this configuration, so it is
+# left out. Resized cells that kept their place are no placement change.
+set scan_next_file [expr {[info exists ::env(SCAN_NEXT_FILE)] ? $::env(SCAN_NEXT_FILE) : \
+    "[file dirname $eco_odb]/reports/eco_scan_next.txt"}]
+set scan_next {}
+set list_file [open $scan_next_file]
+foreach line [split [read $list_file] \n] {
+    if {[string match #* $line] || [string trim $line] eq ""} continue
+    lassign $line clock name
+    if {$clock eq "clk_core"} {
+        lappend scan_next $name
+    }
+}
+close $list_file
+if {![llength $scan_next]} {
+    error "eco_frozen_list: $scan_next_file lists no clk_core register"
+}
 set kept_changed [concat [lmap bit {0 1 2 3 4 5 6 7 8 9 10 11} {format {reg_rdata\[%d\]} $bit}] $scan_next]
 set added [lmap name $added {expr {[string match {*DFF*} [lindex [dict get $eco $name] 0]] || [string match {SDF*} [lindex [dict get $eco $name] 0]] ? $name : [continue]}}]
 set changed [concat $changed $kept_changed]
@@ -70,7 +84,7 @@ puts $out {[frozen]}
 puts $out "start = \"$base_odb\""
 puts $out {keep = ["logic", "pins", "pin_order", "outline", "placement", "clock_tree"]}
 puts $out "except = \[[quoted [concat $added $changed $removed]]\]"
-puts $out {reason = "the vector count ECO: its new registers (u_cfg_regs.vectors and bits 12 to 31 of reg_rdata and cfg_rdata), the cone gates copied from the patched netlist (eco_vectors_*), the release 1.0 gates that the patch left without loads, the release 1.0 registers whose logic it changes (reg_rdata bits 0 to 11, and the register after the new scan flops of chain 13), and the cells that its placement and repair stage moved"}
+puts $out {reason = "the vector count ECO: its new registers (u_cfg_regs.vectors and bits 12 to 31 of reg_rdata and cfg_rdata), the cone gates copied from the patched netlist (eco_vectors_*), the release 1.0 gates that the patch left without loads, the release 1.0 registers whose logic it changes (reg_rdata bits 0 to 11, and the clk_core registers after the runs of new scan flops), and the cells that its placement and repair stage moved"}
 close $out
 puts "eco_frozen_list: [llength $added] added, [llength $changed] moved, [llength $removed] removed;\
     wrote $out_file"
