@@ -240,12 +240,10 @@ $(BUILD_DIR)/5_2_route.spef: $(BUILD_DIR)/5_2_route.odb
 
 # Last repair round on extracted wires
 # ECO_ROUND=vt, the default, brings the SRAM leads into their window and repairs setup and hold by threshold swaps
-# alone, which need no routing. ECO_ROUND=1 repairs with buffers, takes up and routes the change globally as the
-# ECO's stages do (flow/eco_takeup.tcl) and routes it in detail with flow/eco_droute.tcl (its earlier route, with the
-# take-up of the row alone and the router called in the same script, stopped with DRT-1231 in pass 2; the present
-# form stops in its setup repair, where the resizer's first cell swap crashes in the global router's callback, see
-# runs/eco_vectors.rst). ECO_ROUND=swap only takes the clock tree to SLVT, and ECO_ROUND=0 passes the routed
-# database on unchanged, for a sign-off run of the block as routed.
+# alone, which need no routing. ECO_ROUND=1 repairs setup by the same swaps and hold with buffers to 8 ps at FF,
+# takes up and routes the change globally as the ECO's stages do (flow/eco_takeup.tcl) and routes it in detail with
+# flow/eco_droute.tcl (runs/eco_vectors.rst). ECO_ROUND=swap only takes the clock tree to SLVT, and ECO_ROUND=0
+# passes the routed database on unchanged, for a sign-off run of the block as routed.
 ECO_ROUND ?= vt
 ifeq ($(ECO_ROUND),1)
 ECO_INPUTS += flow/eco_takeup.tcl flow/eco_droute.tcl

@@ -347,7 +347,9 @@ if {[info exists ::env(ECO_VT_ONLY)] && $::env(ECO_VT_ONLY)} {
 # of nets to route, eco_round_routed_nets.txt; the route stage (flow/eco_droute.tcl, as in the ECO) then routes
 # them into 5_3_eco.odb. With nothing to repair the list is empty and the route stage passes the database on.
 source flow/eco_takeup.tcl
-if {!$setup_failing && !$hold_failing && !$electrical} {
+set hold_select 9.0
+set hold_target 12.0
+if {!$setup_failing && [sta::worst_slack -scene FF -min] >= $hold_select && !$electrical} {
     puts "eco: nothing to repair"
     close [open $reports/eco_round_routed_nets.txt w]
     write_db $build_dir/5_3_eco_groute.odb
@@ -355,8 +357,19 @@ if {!$setup_failing && !$hold_failing && !$electrical} {
     exit
 }
 
+# Repair setup and the SRAM leads by threshold swaps
+# The swaps need no routing, as in the default round. The resizer's own repair cannot run on this session's routed
+# block: it hooks the global router's callbacks without loading any routes, so its first swap crashes the router
+# (signal 11 in addDirtyNet), and with the stored guides loaded by grt::have_routes its moves find routes that reach
+# only some of a net's pins (RSZ-0074, 54 of 56 pins, although every pin lies under one of the net's guides; see
+# runs/eco_vectors.rst).
+set lead_swaps [repair_sram_leads $block]
+set setup_swaps [vt_repair setup]
+puts "eco: $lead_swaps threshold swaps for SRAM leads, $setup_swaps for setup"
+
 # Open the rows for changes
-# The incremental global route starts only once every changed cell is placed (flow/eco_takeup.tcl).
+# The cells as swapped are the base of the take-up, since a swap needs no routing. The incremental global route
+# starts only once every changed cell is placed (flow/eco_takeup.tcl).
 remove_fillers
 set before [eco_takeup::net_pins $block]
 set locked {}
@@ -364,19 +377,58 @@ foreach inst [$block getInsts] {
     dict set locked [$inst getName] [list [[$inst getMaster] getName] [$inst getPlacementStatus] [$inst getLocation]]
 }
 
-# Load the stored global routes into the router
-# The resizer times the nets that it changes on global routes and hooks the global router's callbacks, but loads no
-# routes. In a session that starts from a routed database its first swap then crashes the router (signal 11 in
-# addDirtyNet), and with an incremental global route open it finds no route (RSZ-0074). have_routes loads the guides,
-# and the take-up opens the incremental global route only after the repair (runs/eco_vectors.rst).
-set_routing_layers -signal M2-M7 -clock M4-M7
-if {![grt::have_routes]} {
-    error "eco: a net has no guides, so the global router holds no routes for the repair"
+# Legalize only new cells
+# Untouched cells are locked, so the legalizer moves no neighbour whose wires would then have to be routed again. A
+# buffer that the repair put on a macro's pin goes first to 1 um outside the macro's nearest edge, and new cells get
+# two sites of padding on each side, as in the ECO's stages (flow/eco_groute.tcl).
+proc legalize_new {block locked} {
+    set dbu [$block getDbUnitsPerMicron]
+    set macros [lmap inst [$block getInsts] {expr {[[$inst getMaster] isBlock] ? [$inst getBBox] : [continue]}}]
+    set new_cells {}
+    foreach inst [$block getInsts] {
+        if {[dict exists $locked [$inst getName]]} {
+            if {[$inst getPlacementStatus] eq "PLACED"} {
+                $inst setPlacementStatus LOCKED
+            }
+            continue
+        }
+        lappend new_cells $inst
+        lassign [$inst getLocation] x y
+        foreach box $macros {
+            if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+            set width [[$inst getMaster] getWidth]
+            set height [[$inst getMaster] getHeight]
+            set core [$block getCoreArea]
+            set choices {}
+            foreach choice [list \
+                [list [expr {$x - [$box xMin]}] [expr {[$box xMin] - $dbu - $width}] $y] \
+                [list [expr {[$box xMax] - $x}] [expr {[$box xMax] + $dbu}] $y] \
+                [list [expr {$y - [$box yMin]}] $x [expr {[$box yMin] - $dbu - $height}]] \
+                [list [expr {[$box yMax] - $y}] $x [expr {[$box yMax] + $dbu}]]] {
+                lassign $choice distance new_x new_y
+                if {$new_x >= [$core xMin] && $new_y >= [$core yMin] && $new_x <= [$core xMax] - $width
+                    && $new_y <= [$core yMax] - $height} {
+                    lappend choices $choice
+                }
+            }
+            $inst setLocation {*}[lrange [lindex [lsort -integer -index 0 $choices] 0] 1 2]
+            break
+        }
+        dpl::set_padding_inst $inst 2 2
+    }
+    detailed_placement
+    foreach inst $new_cells {
+        dpl::set_padding_inst $inst 0 0
+    }
+    foreach inst [$block getInsts] {
+        if {[$inst getPlacementStatus] eq "LOCKED"} {
+            $inst setPlacementStatus [lindex [dict get $locked [$inst getName]] 1]
+        }
+    }
+    check_placement -verbose
 }
 
-# Repair on extracted wires
-# The changed nets are timed without wires until they are routed again (EST-0027), so setup is repaired with 10 ps
-# to spare, and hold with 8 ps, as at global route.
+# Repair slew and capacitance
 # The scan enable and test enable trees are constant under the SDC's case analysis, which repair_design skips, so the
 # analysis is lifted for it as in the placement and clock tree stages. The routed wires put 162 clock gate test
 # enables on one buffer at 0.62 ns of slew.
@@ -384,50 +436,42 @@ if {$electrical} {
     unset_case_analysis [get_ports {scan_en test_mode}]
     repair_design
     set_case_analysis 0 [get_ports {scan_en test_mode}]
-}
-if {$setup_failing} {
-    repair_timing -setup -repair_tns 100 -setup_margin 10
-}
-if {$hold_failing} {
-    repair_timing -hold -hold_margin 8
-
-    # Give each endpoint still failing hold a buffer of its own
-    # Hold repair buffers the driver's net, which delays the driver's other loads too. A buffer in front of the
-    # failing pin alone delays nothing else, and the repair after it can add more on that net. Only endpoints with
-    # 200 ps of setup slack or more at SS get one, which takes in the scan inputs, whose setup in func mode is a
-    # whole cycle.
-    # The paths are read out before any slack query, which would free them.
-    set failing [lmap path [find_timing_paths -path_delay min -group_path_count 100000 -endpoint_path_count 1 \
-        -slack_max 0] {get_full_name [$path pin]}]
-    set endpoints [lmap name $failing {expr {[get_property [get_pins $name] slack_max] >= 200.0 ? $name : [continue]}}]
-    set isolated 0
-    foreach name $endpoints {
-        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins [get_pins $name] \
-            -buffer_name hold_delay_$isolated -net_name hold_delay_net_$isolated
-        incr isolated
-    }
-    puts "eco: gave $isolated hold endpoints a buffer of their own"
-    if {$isolated} {
-        repair_timing -hold -hold_margin 8
-    }
+    legalize_new $block $locked
 }
 
-# Legalize only new and resized cells
-# Untouched cells are locked, so the legalizer moves no neighbour whose wires would then have to be routed again.
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $locked $name] && [lindex [dict get $locked $name] 0] eq [[$inst getMaster] getName] \
-        && [$inst getPlacementStatus] eq "PLACED"} {
-        $inst setPlacementStatus LOCKED
+# Give each endpoint short of hold at FF buffers of its own
+# Global route keeps 8 ps of hold at FF for the block inside its top, and the round aims at the same on the routed
+# block: every endpoint below 9 ps is buffered until it reaches 12 ps, which allows for the new wires. A buffer in
+# front of the failing pin alone delays nothing else. Only endpoints with 100 ps of setup slack at SS get one. The
+# paths are read out before any slack query, which would free them.
+set hold_cells 0
+set hold_endpoints [dict create]
+set select $hold_select
+for {set pass 1} {$pass <= 3} {incr pass} {
+    set found [lmap path [find_timing_paths -path_delay min -scenes FF -group_path_count 100000 \
+        -endpoint_path_count 1 -slack_max $select] {get_full_name [$path pin]}]
+    set select $hold_target
+    if {$pass > 1} {
+        set found [lmap name $found {expr {[dict exists $hold_endpoints $name] ? $name : [continue]}}]
     }
-}
-detailed_placement
-foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "LOCKED"} {
-        $inst setPlacementStatus [lindex [dict get $locked [$inst getName]] 1]
+    set buffered 0
+    foreach name $found {
+        set pin [get_pins $name]
+        if {[get_property $pin slack_max] < 100.0} {
+            puts [format "eco: %s left, %.1f ps of setup slack" $name [get_property $pin slack_max]]
+            continue
+        }
+        insert_buffer -buffer_cell BUFx2_ASAP7_75t_L -load_pins $pin -buffer_name hold_delay_$hold_cells \
+            -net_name hold_delay_net_$hold_cells
+        dict incr hold_endpoints $name
+        incr hold_cells
+        incr buffered
     }
+    puts "eco: hold pass $pass, [llength $found] endpoints below target, $buffered buffered"
+    if {!$buffered} break
+    legalize_new $block $locked
 }
-check_placement -verbose
+puts "eco: $hold_cells hold buffers on [dict size $hold_endpoints] endpoints"
 
 # Report the estimate on the extracted wires, the changed nets without wires
 foreach corner {SS FF} {
