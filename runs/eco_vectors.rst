@@ -495,3 +495,159 @@ placement), and the flow to scan stitching 49 min at 4 threads (synthesis 3 min,
 global placement 41 min). At 6 threads, beside the block's clock tree and global route, the same part took 3,197 s, so
 more threads do not shorten it here. ``make ci`` now runs the function checks and the flow side by side, then the
 early sign-off run and the own checks side by side; the global placement still keeps CI well past its 20-minute aim.
+
+Fifth build: the ECO and the buffered round get through
+-------------------------------------------------------
+
+Fifth build: release 1.0 on a faster machine
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The build folder did not survive the stop again, and the machine came back as another of the same kind with AMD EPYC
+cores in place of the 2.0 GHz Xeon ones (15 cores, 47 GB, the same OpenROAD 26Q2). ``make final`` on commit
+``dd845c0`` (its repair round read ``flow/eco.tcl`` of ``28ab1e2``, which differs only in ``ECO_ROUND=1``'s part; the default ``ECO_ROUND=vt``, 4 threads a stage, 8 for the router), from an empty build folder. Stage
+ends, from the files' times (start 23:54):
+
+.. code-block:: text
+
+   synthesis 23:56, floorplan, scan and grid 23:59, global placement 00:25 (25 min), stitch, repair and detailed
+   placement 00:30, clock tree 00:48 (18 min), global route 01:00 (12 min; overflow 0)
+   detailed route: pin access 6 min 36 s; pass 0 31,170 violations after 25 min 44 s; pass 1 3,413 after
+   29 min 46 s; pass 2 1,842 after 13 min 2 s; pass 3 38 after 5 min 4 s; pass 4 0 after 15 s
+   [INFO DRT-0267] cpu time = 09:01:31, elapsed time = 01:13:57, memory = 41237.04 (MB), peak = 47822.79 (MB)
+   detail_route: routed after 4898 s, 0 violations
+   eco: after the threshold repair, SS setup WNS 1.0 ps, TNS 0.0 ps; hold WNS 5.6 ps
+   eco: after the threshold repair, FF setup WNS 197.7 ps, TNS 0.0 ps; hold WNS 0.2 ps
+   final: done after 251 s; GDS at 02:43, 2 h 49 min from the start
+
+The violations after each pass and the repair figures equal the third and fourth builds', so the release rebuilds
+the same on this machine too. The route took 4,898 s against 9,126 s on the Xeon machine, with the same peak
+(47,823 MB against 47,774 MB), and the swap file held up to 2 GB of it.
+
+Fifth build: the new registers over six chains
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run E1's own checks failed the scan balance: the patch spliced all 52 new ``clk_core`` registers into chain 13, the
+chain with the cheapest link, which then held 1,722 flops against 1,664 to 1,670 in the others (limit 17, 1% of the
+mean length). ``flow/eco_patch.tcl`` now lets a chain take new registers only up to one less than that allowance
+above the shortest chain of its clock, and splits the run in its placement order over the chains whose links cost
+least. It lists the release 1.0 register after each run (``reports/eco_scan_next.txt``), whose scan input source
+changes, and ``scripts/eco_frozen_list.tcl`` now takes the ``clk_core`` ones from that list for the frozen table in
+place of the one name it held. On this build's database (``make ECO_MODE=1 ...``, commit ``7a2c4b1``):
+
+.. code-block:: text
+
+   chain 15 (clk_cfg): 20 new registers between cfg_rdata[3] and cfg_rdata[4], 36 -> 56
+   chain 13 (clk_core): 10 new registers between probe_clusters[56] and u_fabric_ingress.in_data[471], 1670 -> 1680
+   chain 11 (clk_core): 10 new registers between u_coarse_ranker.quad_sum[3][8] and u_fabric_ingress.in_data[472], 1670 -> 1680
+   chain 12 (clk_core): 10 new registers between u_coarse_ranker.accumulator[4] and u_fabric_ingress.in_data[474], 1670 -> 1680
+   chain 10 (clk_core): 11 new registers between u_coarse_ranker.square[1][71] and u_fabric_ingress.in_data[476], 1669 -> 1680
+   chain  9 (clk_core): 10 new registers between u_coarse_ranker.g_square[14].diagonal[12] and u_fabric_ingress.in_data[473], 1670 -> 1680
+   chain  8 (clk_core): 1 new registers between bist_start and u_cfg_regs.error[1], 1670 -> 1671
+
+The core chains now hold 1,664 to 1,680 flops (spread 16). The global route stage gave nearly the fourth build's
+figures, with 24 more nets to route for the five more splices:
+
+.. code-block:: text
+
+   eco_groute: repaired and legalized, SS setup WNS 11.8 ps, TNS 0.0 ps; hold WNS 14.1 ps, TNS 0.0 ps
+   eco_groute: repaired and legalized, FF setup WNS 198.4 ps, TNS 0.0 ps; hold WNS 9.0 ps, TNS 0.0 ps
+   eco_groute: 147 nets with a wire break point on a pin across a gcell line added to the route
+   eco_groute: 933 changed cells, 1458 nets with changed pins, 4529 neighbour cells, 217 nets passing over changed
+     cells (19 clock nets), wires of 8873 nets taken up, 9799 nets to route, 5068 cells set aside
+   eco_groute: wrote build/ivf_slice_eco/7_2_groute.odb after 526 s
+
+Fifth build: the ECO's detailed route, clean in one call
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make ECO_MODE=1 BUILD_DIR=build/ivf_slice_eco build/ivf_slice_eco/7_3_droute.odb`` (commit ``7a2c4b1`` for the
+ECO's stages) routed the 9,799 nets of the global route stage in one router call, with no DRT-1231 in any pass, on
+8 threads:
+
+.. code-block:: text
+
+   pass 0 31,338 violations after 29 min 26 s (peak 47,719 MB); pass 1 1,606 after 25 min 37 s; pass 2 686 after
+   6 min 47 s; pass 3 12 after 2 min 35 s; passes 4 to 6 2, 2, 0 after 39 s
+   [INFO DRT-0267] cpu time = 07:51:14, elapsed time = 01:05:09, memory = 43455.34 (MB), peak = 47811.30 (MB)
+   session from build/ivf_slice_eco/7_2_groute.odb, attempt 1: completed, 0 violations
+   eco_droute: routed after 4397 s, 0 violations
+
+This is the first ECO route that completes in its first call: the first build's took two sessions and the third
+build's stopped in its second pass. The take-up of the 147 nets whose stored wires break on a pin across a gcell
+line (``flow/eco_split_pins.tcl``) removed the cause that the earlier records traced, and no other pin lost its access.
+The router still routes the whole block again from the guides: its first pass has as many violations as the block's
+own first route (31,170), it takes as long on this machine (1 h 5 min against 1 h 14 min) and it needs the same
+memory (peak 47,811 MB, up to 7 GB of it in the swap file).
+
+Fifth build: why the buffered round crashed
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The crash was reproduced on a small block, the flow scripts' ``gcd`` example on the same kit, routed by the stock
+flow with two thresholds and a 250 ps clock, in probe scripts that are not part of the project. A fresh session that
+reads the routed database, the constraints and both corners' parasitics and calls ``repair_timing -setup`` stops on
+the first move that changes a net:
+
+.. code-block:: text
+
+   [INFO RSZ-0094] Found 52 endpoints with setup violations.
+   Signal 11 received
+    2# grt::GlobalRouter::addDirtyNet(odb::dbNet*)
+    3# odb::dbITerm::disconnect()
+    4# rsz::SwapPinsMove::swapPins(...)
+   (gdb) => <addDirtyNet+296>: movb $0x1,0x79(%rax)    rax = 0x0
+
+The cause, from the installed ``repair_timing`` procedure and the OpenROAD sources of the estimator and the global
+router:
+
+- ``repair_timing`` sets the parasitics source to ``detailed_routing`` whenever ``design_is_routed`` holds, whatever
+  ``estimate_parasitics`` chose before; ``read_spef`` sets none.
+- For that source, the guard that the resizer's setup and hold repair build (``IncrementalParasiticsGuard``) creates
+  an incremental global route, which hooks the global router's database callbacks to the block.
+- Nothing loads the router in a session that starts from a database, so its table of nets is empty. The first
+  callback (a cell swap, a pin swap or a buffer) looks a net up in that table, gets a null pointer and writes to it.
+- ``global_route -start_incremental`` before the repair fills the table but loads no routes, so the resizer's buffer
+  move finds no route for its net (RSZ-0074, as in the block's round). A full ``global_route`` on a routed database
+  routes no net and leaves the same state.
+
+``grt::have_routes`` loads the guides stored in the database into the router. With it before the repair, and the
+incremental global route opened only after the repair, the probe block's round ran through: 13 setup buffers, 12 hold
+buffers and 111 resized cells, then the incremental global route, the legalization and a detailed route that ended
+with 0 violations (hold at the fast corner from -19.8 ps to +0.01 ps after extraction). It works only if every net
+has guides; with an incremental global route open during the repair and propagated clocks, the router stopped with
+GRT-0228 (an edge usage of 65,534). ``flow/eco.tcl`` now calls ``grt::have_routes`` after the routing layers are set
+and before the repair, and stops when it returns 0; the take-up (``flow/eco_takeup.tcl``) already opens the
+incremental global route after the legalization.
+
+On this build's routed block the round then got past the crash but stopped on the next move, with and without the
+resizer's buffering moves (``-skip_buffering -skip_gate_cloning``):
+
+.. code-block:: text
+
+   [WARNING EST-0026] Missing route to pin _169214_/B in net net15165.
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'place12364/Y' and net 'net12364' at grid
+   (76665, 117705): found route to 54 pins, expected 56
+
+Every pin of every net with guides lies under one of its guides (a probe script over all 148,246 nets found none
+outside), so the routes that ``have_routes`` builds from the guides reach fewer pins than the guides cover; why was
+not found. The round therefore does without the resizer's timing repair: setup and the SRAM leads are repaired by the
+default round's threshold swaps, which need no routing, and hold by a buffer in front of each endpoint below 9 ps at
+FF (``insert_buffer``, up to 12 ps, three passes, endpoints with 100 ps of setup slack at SS), as in the ECO's repair
+round. New cells are legalized with every other cell locked, then the take-up routes the change globally. On a copy
+of this build's routed block (``make round1-groute``, run by hand with the same commands) it ran through for the first
+time:
+
+.. code-block:: text
+
+   eco: 3 threshold swaps for SRAM leads, 16 for setup
+   eco: hold pass 1, 295 endpoints below target, 295 buffered
+   eco: hold pass 2, 58 endpoints below target, 58 buffered
+   eco: hold pass 3, 45 endpoints below target, 45 buffered
+   eco: 398 hold buffers on 295 endpoints
+   eco: repaired, SS setup WNS 1.0 ps, TNS 0.0 ps; hold WNS 16.2 ps, TNS 0.0 ps
+   eco: repaired, FF setup WNS 197.7 ps, TNS 0.0 ps; hold WNS 5.6 ps, TNS 0.0 ps
+   eco: 398 changed cells, 692 nets with changed pins, 2974 neighbour cells, 126 nets passing over changed cells
+     (12 clock nets), wires of 6804 nets taken up, 7202 nets to route, 3435 cells set aside
+   eco: wrote build/ivf_slice_round1/5_3_eco_groute.odb after 727 s
+
+The new wires are not in these figures: the buffered nets are timed without them. Three passes left FF hold at
++5.6 ps, short of the 8 ps aimed at. The round's detailed route (``make round1``) was not run in this session, since
+the ECO's routes needed the machine's memory, so ``ECO_ROUND=1`` is not yet shown to route clean.

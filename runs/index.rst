@@ -394,3 +394,45 @@ what followed.
      - \-
      - \-
      - eco_vectors.rst
+   * - Release 1.0, fifth build, from synthesis on the EPYC machine
+     - ``dd845c0``
+     - final: route clean after 4,898 s (passes 31,170, 3,413, 1,842, 38, 0; peak 47,823 MB); 2 h 49 min to GDS
+     - +1.0
+     - 0
+     - +0.2 at FF (final stage)
+     - 0
+     - 0
+     - \-
+     - eco_vectors.rst
+   * - Buffered repair round (``ECO_ROUND=1``) on a copy of the fifth build's routed block
+     - ``d456477``
+     - global route of the repair: 398 hold buffers on 295 endpoints, 7,202 nets to route, 727 s; detailed route not
+       run (the first form of this session's fix, the resizer after ``grt::have_routes``, stopped with RSZ-0074)
+     - +1.0 (before the new wires)
+     - 0
+     - +5.6 at FF (before the new wires)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, fifth build: patch over six chains, global and detailed route
+     - ``7a2c4b1``
+     - detailed route clean in its first call after 4,397 s (passes 31,338, 1,606, 686, 12, 2, 2, 0; peak 47,811 MB;
+       no DRT-1231); 9,799 nets routed
+     - +8.3 (routed, extracted)
+     - 0
+     - -2.7 at FF (routed, extracted)
+     - \-
+     - 0
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, fifth build: repair round on the routed ECO
+     - ``7a2c4b1``
+     - 55 drivers strengthened, 179 hold buffers on 119 endpoints, 69 slew misses to 0; 4,370 nets to route, 721 s
+     - +8.3 (before the new wires)
+     - 0
+     - +4.8 at FF (before the new wires)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
