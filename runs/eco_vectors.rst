@@ -578,6 +578,45 @@ The router still routes the whole block again from the guides: its first pass ha
 own first route (31,170), it takes as long on this machine (1 h 5 min against 1 h 14 min) and it needs the same
 memory (peak 47,811 MB, up to 7 GB of it in the swap file).
 
+Fifth build: the repair round on the routed ECO
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The repair round (``flow/eco_repair.tcl``, stage ``7_4_repair``) ran on the routed ECO for the first time with the
+shared take-up. On the extracted wires the route had left setup at SS at +8.3 ps and hold at FF at -2.7 ps, with 69
+slew misses with the test enables free:
+
+.. code-block:: text
+
+   eco_repair: routed, SS setup WNS 8.3 ps, TNS 0.0 ps; hold WNS 1.5 ps, TNS 0.0 ps
+   eco_repair: routed, FF setup WNS 216.6 ps, TNS 0.0 ps; hold WNS -2.7 ps, TNS -14.0 ps
+   eco_repair: routed, 69 slew and 0 capacitance violations with the test enables free
+   eco_repair: 55 slow drivers on output port paths strengthened: ...
+   eco_repair: hold pass 1, 119 endpoints below target, 119 buffered
+   eco_repair: hold pass 2, 35 endpoints below target, 35 buffered
+   eco_repair: hold pass 3, 25 endpoints below target, 25 buffered
+   eco_repair: 192 cells added, 55 resized, 0 moved; 179 hold buffers on 119 endpoints, 7 of them still below 12.0 ps
+   eco_repair: repaired, FF setup WNS 216.6 ps, TNS 0.0 ps; hold WNS 4.8 ps, TNS 0.0 ps
+   eco_repair: repaired, 0 slew and 0 capacitance violations with the test enables free
+   eco_repair: 247 changed cells, 430 nets with changed pins, 1754 neighbour cells, 92 nets passing over changed cells
+     (4 clock nets), wires of 4178 nets taken up, 4370 nets to route, 2054 cells set aside
+   eco_repair: wrote build/ivf_slice_eco/7_4_repair.odb after 721 s
+
+The figures after the repair time the new nets without wires. The seven endpoints left below 12 ps are six fabric
+inputs and a register address scan input, which three buffers each did not lift that far.
+
+The repair round's route (stage ``5_3_eco``) was clean in its first call as well:
+
+.. code-block:: text
+
+   pass 0 21,199 violations after 29 min 0 s; pass 1 941 after 29 min 24 s; pass 2 393 after 5 min 29 s;
+   pass 3 0 after 2 min 14 s
+   [INFO DRT-0267] cpu time = 07:51:44, elapsed time = 01:06:10, memory = 43684.54 (MB), peak = 47835.17 (MB)
+   session from build/ivf_slice_eco/7_4_repair.odb, attempt 1: completed, 0 violations
+   eco_droute: routed after 4501 s, 0 violations
+
+So both routes of a change on the routed block now complete, each in one router call of about 75 minutes on this
+machine, and the ECO's database is built through its repair round for the first time.
+
 Fifth build: why the buffered round crashed
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 

@@ -426,9 +426,10 @@ what followed.
      - 0
      - \-
      - eco_vectors.rst
-   * - Release 1.1 ECO, fifth build: repair round on the routed ECO
+   * - Release 1.1 ECO, fifth build: repair round on the routed ECO and its route
      - ``7a2c4b1``
-     - 55 drivers strengthened, 179 hold buffers on 119 endpoints, 69 slew misses to 0; 4,370 nets to route, 721 s
+     - 55 drivers strengthened, 179 hold buffers on 119 endpoints, 69 slew misses to 0; 4,370 nets routed clean in
+       one call after 4,501 s (passes 21,199, 941, 393, 0; peak 47,835 MB)
      - +8.3 (before the new wires)
      - 0
      - +4.8 at FF (before the new wires)

@@ -95,39 +95,29 @@ removed once that check passed. The views, the final database and every flow inp
 
 Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is built but not signed off.
 `make eco-final` applies `eco/vectors.patch` to a copy of the tree, synthesizes it with the 1.0 settings, copies the
-changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed), places, repairs and routes
-the change globally (`flow/eco_groute.tcl`: 934 changed cells, 9,628 nets to route) and in detail
-(`flow/eco_droute.tcl`), then builds the final database and the views (`views/1.1`). The first build's route left
-356 violations and three nets without guides; both causes were found and fixed (new cells under 1.0 M2 wires, and an
-incremental global router that reroutes only nets whose pins change gcell). The detailed route still stops with
-DRT-1231 on an unchanged flop's scan input (cause not found) and is taken up again in a new session; in this build it
-routed clean in its second session (0 violations; 12,130 s and 3,104 s, peak 47.8 GB). The ECO's whole sign-off run
-(run E1, commit `0ef8dad`, runs/eco_vectors.rst) ends `SIGNOFF FAIL`: 27 checks pass, among them `equiv`, `gatesim`,
-`routing`, `drc`, `lvs`, `ir` and the ECO's size goals (927 cells added, 120 removed, 9,046 nets rerouted), and it fails
-`record` (no 1.1 row, since no passing run was recorded) and three checks: hold at FF (-4.3 ps on five fabric input paths,
-where release 1.0 had +0.3 ps), slew (31 pins at SS up to 0.354 ns against 0.32, on a scan enable net of the new
-flops and a buffer of the ECO's repair) and `frozen` (its first exception list; the corrected list passes 7 of 7
-alone). Setup at SS is +11.3 ps. Its own checks fail twice: the timing model of the new output bit `cfg_rdata[25]`
-reads 24 ps above the database at SS (limit 20), and chain 13 now holds 1,722 flops against 1,664 to 1,670 in the
-other `clk_core` chains (scan balance, spread limit 17). Since run E1 the ECO has a repair round on its routed database (`flow/eco_repair.tcl`, stage
-`7_4_repair`: 57 output-path drivers strengthened, 16 slew buffers and 169 hold buffers on 101 fabric endpoints,
-3,755 nets to route; runs/eco_vectors.rst) and a second incremental route of that change into `5_3_eco.odb`. That
-route stopped with DRT-1231 in its third pass on the data input of an unchanged flop none of whose nets was rerouted,
-and the machine stopped during its second session, so no database of the repaired ECO exists and run E1's figures
-stand. The route stage now calls the router a second time in the same session after DRT-1231, since a new session
-started from the global route again. DRT-1231's cause is found (runs/eco_vectors.rst): a routed database stores wires broken at the
-router's worker edges, on the gcell lines, and where such a break point lies on a pin that reaches across its line, a
-later worker with its edge there holds the pin but none of its access points. On the routed release 1.0 database 178
-nets have such a pin, the three that stopped the ECO's routes among them; the ECO's stages and `ECO_ROUND=1` now take
-up their wires (`flow/eco_split_pins.tcl`). An ECO route with that change was started (global route: 147 nets added, 9,775 to route; first
-pass 31,538 violations, peak 47,832 MB) and was cut off in its second pass, so it is not yet shown to route clean. In
-the fourth build (commit `ed74b64`, runs/eco_vectors.rst) release 1.0 was rebuilt from synthesis with the same route
-(0 violations after 9,126 s, peak 47,774 MB) and repair figures, and the ECO's global route, now through the take-up
-procedure that its repair round and `ECO_ROUND=1` share (`flow/eco_takeup.tcl`), gave the third build's figures; its
-detailed route was not started, since on this machine it needs about as long as the block's own. `signoff run --release` was not
-run. The register is specified in the interface document; release 1.0 reads 0 at
-its index. `make signoff` runs release 1.0 and then the ECO, whose part fails until those misses are repaired. CI
-also runs the ECO's function checks and the wrap simulation, which takes it further past its 20-minute aim.
+changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed, the 52 new `clk_core` scan
+flops spread over six chains), places, repairs and routes the change globally (`flow/eco_groute.tcl`: 933 changed
+cells, 9,799 nets to route) and in detail (`flow/eco_droute.tcl`), repairs slew and hold on the extracted wires and
+routes that change (`flow/eco_repair.tcl`), then builds the final database and the views (`views/1.1`). In the fifth
+build (runs/eco_vectors.rst) the ECO's detailed route completed clean in its first router call for the first time
+(0 violations, no DRT-1231, 4,397 s, peak 47.8 GB): the stored wires that broke on a pin across a gcell line, the
+cause of DRT-1231, are taken up with the change (`flow/eco_split_pins.tcl`). The router still routes the whole block
+again from the guides, so each ECO route takes as long and as much memory as the block's own. The repair round then
+found hold at FF at -2.7 ps and 69 slew misses on the routed ECO, strengthened 55 output-path drivers and added 179
+hold buffers on 119 endpoints (4,370 nets to route). Its detailed route was
+clean in its first call too (passes 21,199, 941, 393, 0; 4,501 s, peak 47.8 GB), so the repaired ECO exists for the
+first time. Its final stage, views and sign-off run follow from that database; until they pass, run E1's figures
+below stand and `signoff/pending` keeps its 1.1 rows.
+
+The earlier builds' history (the DRT-1231 stops, run E1's misses, the repair round's first runs) is in
+runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's last whole sign-off run, ended `SIGNOFF FAIL`: hold at FF
+-4.3 ps on five fabric input paths (release 1.0: +0.3 ps), slew on 31 pins at SS up to 0.354 ns against 0.32, the
+missing 1.1 record row and its first frozen list; its own checks failed the timing model of `cfg_rdata[25]` (24 ps
+above the database at SS, limit 20) and the scan balance (chain 13 at 1,722 flops against 1,664 to 1,670, limit
+17), which the fifth build's patch and repair round address. `signoff run --release` has not been run on the ECO. The
+register is specified in the interface document; release 1.0 reads 0 at its index. `make signoff` runs release 1.0
+and then the ECO. CI also runs the ECO's function checks and the wrap simulation, which takes it further past its
+20-minute aim.
 
 Weaknesses that stay open although nothing fails:
 
@@ -139,14 +129,14 @@ Weaknesses that stay open although nothing fails:
   the block inside a top was run, so how much hold the top loses is not known.
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
-- The repair round with buffers and routing (`ECO_ROUND=1`) has not completed on any routed block. Its route
-  stopped with DRT-1231 twice in pass 2 (runs/eco_round.rst). It now takes up and routes its change with the same
-  procedure as the ECO's stages (`flow/eco_takeup.tcl`, which also takes up the wires that cause DRT-1231) and the
-  ECO's route stage (`make round1` runs it on a copy of the routed block), but on the fourth build's routed block it
-  stopped in its setup repair, before any change: the resizer's first cell swap crashes in the global router's
-  database callback (signal 11), and with an incremental global route open the resizer stops with RSZ-0074
-  (runs/eco_vectors.rst). The cause was not found. The default round needs no routing, so a miss that only buffers can
-  mend would need that round.
+- The repair round with buffers and routing (`ECO_ROUND=1`) has not yet routed on any block. On a routed database in
+  a fresh session the resizer's own repair crashes in the global router's callback (signal 11), and with the stored
+  guides loaded it stops with RSZ-0074, its routes reaching fewer pins than the guides cover (runs/eco_vectors.rst).
+  The round therefore repairs setup by threshold swaps and hold by its own buffers, as the ECO's repair round does.
+  On the fifth build's routed block it got through its repair and global route for the first time (398 hold buffers
+  on 295 endpoints, FF hold +5.6 ps before the new wires, short of the 8 ps aimed at, 7,202 nets to route); its
+  detailed route (`make round1`) was not run, since the ECO's routes needed the machine's memory. The default round
+  needs no routing, so a miss that only buffers can mend would need that round.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
