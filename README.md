@@ -83,8 +83,8 @@ clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simu
 the die area, by the sign-off command; and the own checks listed above.
 
 `signoff/pending` holds no row of release 1.0: no check of its sign-off and no own check fails. It lists release
-1.1's misses from run E1, the ECO's last whole sign-off run: hold at FF and slew (`ivf_slice_eco:slack`,
-`ivf_slice_eco:electrical`), the missing 1.1 record row, and the own checks' scan balance and timing model.
+1.1's misses: setup and hold in run E2 (`ivf_slice_eco:slack`), the missing 1.1 record row, and the own checks' scan
+balance and timing model from run E1, which the fifth build addresses but no own-check run has confirmed.
 
 **Release 1.0 is commit `4c28b6e`.** `signoff run signoff/ivf_slice.toml --release` on run D's build gives
 `SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels`, with `faults` (the six own checks seen
@@ -106,8 +106,14 @@ again from the guides, so each ECO route takes as long and as much memory as the
 found hold at FF at -2.7 ps and 69 slew misses on the routed ECO, strengthened 55 output-path drivers and added 179
 hold buffers on 119 endpoints (4,370 nets to route). Its detailed route was
 clean in its first call too (passes 21,199, 941, 393, 0; 4,501 s, peak 47.8 GB), so the repaired ECO exists for the
-first time. Its final stage, views and sign-off run follow from that database; until they pass, run E1's figures
-below stand and `signoff/pending` keeps its 1.1 rows.
+first time. The ECO's whole sign-off run on it (run E2, commit `e8d2abe`, runs/eco_vectors.rst) passes
+`equiv`, `bench`, `gatesim`, `electrical` (0 slew misses, where run E1 had 31), `drc`, `lvs`, `ir` and 20 more
+checks, and misses `slack` by a few picoseconds on single paths: setup at SS -7.7 ps on one SRAM write data input
+and hold at FF -0.2 ps on one fabric input (run E1: -4.3 ps on five), so the 8 ps of hold margin aimed at is not
+kept. The ECO has no threshold-swap pass after its last route yet, which is how the block's own round mends misses of
+this size. Run E2's `rebuilt` and `frozen` failures (run E1's views, and a frozen table taken before the repair
+round) are mended: the renewed `views/1.1` and the table from the repair round's database pass `--only` runs.
+Its routing, goals and record checks and its own checks had not ended when this was written.
 
 The earlier builds' history (the DRT-1231 stops, run E1's misses, the repair round's first runs) is in
 runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's last whole sign-off run, ended `SIGNOFF FAIL`: hold at FF
