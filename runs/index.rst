@@ -439,8 +439,8 @@ what followed.
      - eco_vectors.rst
    * - Run E2: whole sign-off run of the fifth build's ECO (``make eco-signoff RECORD=1``)
      - ``e8d2abe``
-     - sign-off: rebuilt, frozen (both mended since, ``--only`` runs pass), electrical (pending row left over) and
-       slack fail; 25 checks pass; routing, goals, record and the own checks had not ended when recorded
+     - ``SIGNOFF FAIL``: 26 pass; rebuilt, frozen (both mended since, ``--only`` runs pass), electrical and record
+       (pending rows left over) fail, slack open; 4,093 s
      - -7.7 (one SRAM input)
      - -7.7
      - -0.2 at FF (one fabric input)

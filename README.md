@@ -106,14 +106,15 @@ again from the guides, so each ECO route takes as long and as much memory as the
 found hold at FF at -2.7 ps and 69 slew misses on the routed ECO, strengthened 55 output-path drivers and added 179
 hold buffers on 119 endpoints (4,370 nets to route). Its detailed route was
 clean in its first call too (passes 21,199, 941, 393, 0; 4,501 s, peak 47.8 GB), so the repaired ECO exists for the
-first time. The ECO's whole sign-off run on it (run E2, commit `e8d2abe`, runs/eco_vectors.rst) passes
-`equiv`, `bench`, `gatesim`, `electrical` (0 slew misses, where run E1 had 31), `drc`, `lvs`, `ir` and 20 more
-checks, and misses `slack` by a few picoseconds on single paths: setup at SS -7.7 ps on one SRAM write data input
+first time. The ECO's whole sign-off run on it (run E2, commit `e8d2abe`, runs/eco_vectors.rst) ends
+`SIGNOFF FAIL`: 26 checks pass, among them `equiv`, `bench`, `gatesim`, `routing`, `drc`, `lvs`, `ir` and the ECO's
+goals, and slew and capacitance pass at every corner (run E1: 31 slew misses). It misses `slack` by a few picoseconds on single paths: setup at SS -7.7 ps on one SRAM write data input
 and hold at FF -0.2 ps on one fabric input (run E1: -4.3 ps on five), so the 8 ps of hold margin aimed at is not
 kept. The ECO has no threshold-swap pass after its last route yet, which is how the block's own round mends misses of
 this size. Run E2's `rebuilt` and `frozen` failures (run E1's views, and a frozen table taken before the repair
-round) are mended: the renewed `views/1.1` and the table from the repair round's database pass `--only` runs.
-Its routing, goals and record checks and its own checks had not ended when this was written.
+round) are mended: the renewed `views/1.1` and the table from the repair round's database pass `--only` runs. Its
+`electrical` and `record` failures were pending rows that nothing failed under: the first is removed, and the second
+stays, since the figures it wrote come from a failing run and are not committed.
 
 The earlier builds' history (the DRT-1231 stops, run E1's misses, the repair round's first runs) is in
 runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's last whole sign-off run, ended `SIGNOFF FAIL`: hold at FF
