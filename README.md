@@ -83,8 +83,9 @@ clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simu
 the die area, by the sign-off command; and the own checks listed above.
 
 `signoff/pending` holds no row of release 1.0: no check of its sign-off and no own check fails. It lists release
-1.1's misses: setup and hold in run E2 (`ivf_slice_eco:slack`), the missing 1.1 record row, and the own checks' scan
-balance and timing model from run E1, which the fifth build addresses but no own-check run has confirmed.
+1.1's misses: setup and hold in run E2 (`ivf_slice_eco:slack`), the missing 1.1 record row, and the own checks'
+timing model (`cfg_rdata[27]` 26.3 ps over the database at SS, limit 20, run E2's own checks). The scan balance
+passes since the patch spreads the new flops over six chains (1,664 to 1,680 flops, limit 17).
 
 **Release 1.0 is commit `4c28b6e`.** `signoff run signoff/ivf_slice.toml --release` on run D's build gives
 `SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels`, with `faults` (the six own checks seen
