@@ -23,12 +23,12 @@ First review
      - Covered by
    * - DR1
      - On a long list in sustained traffic, a busy lane leaves the fill one write a cycle. A lane that waits for all
-       six words starts 7 cycles after the completing beat and inserts in cycle 19, so one more register on the list
+       six words starts 7 cycles after the completing beat and inserts in cycle 20, so one more register on the list
        fan-out or the east hop breaks the 20-cycle bound.
      - serious
      - A lane starts once the first word in its read order is available, with every later word written a cycle ahead
        into the other bank or taken from the fill buffer. Merge, top-k and result buffer sit together at the east end
-       of the lane tiles. Insert in cycle 15, first result sampled in cycle 20.
+       of the lane tiles. Insert in cycle 16, first result sampled in cycle 21.
      - Latency monitor (tb/run_latency.sh) over ``test=workload`` and ``test=latency``, 16 cycles against 20 in run
        D's own checks
    * - DR2

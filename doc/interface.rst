@@ -186,7 +186,8 @@ Ports
 Fabric input beats
 ------------------
 
-``fab_in_kind`` gives the kind of each beat. Dimension ``d`` of a vector is a two's complement byte.
+``fab_in_kind`` gives the kind of each beat. Dimension ``d`` of a vector is a two's complement byte. Bits that a beat
+format does not list are ignored.
 
 .. list-table::
    :header-rows: 1
@@ -211,8 +212,9 @@ Fabric input beats
      - The directory entry in bits 63:0 and the cluster number in bits 71:64. ``fab_in_last`` is 1.
 
 The two beats of a query or a centroid row follow each other with no other beat between them, although
-``fab_in_valid`` may be low between them. A beat 1 without its beat 0, or a beat 0 followed by a beat of another
-kind, drops the row or query and sets its error bit (``TABLE_DROP`` or ``QUERY_DROP``).
+``fab_in_valid`` may be low between them. A beat 1 without its beat 0, or a beat 0 followed by any beat but its beat
+1, drops the row or query and sets its error bit (``TABLE_DROP`` or ``QUERY_DROP``). The beat that follows is handled
+as if it came alone. A directory row with ``fab_in_last`` low is malformed.
 
 A directory entry holds the list of one cluster.
 
@@ -254,7 +256,8 @@ request starts on a vector boundary and ends on a beat boundary. The fabric must
 full, in request order, with ``fab_in_last`` on the last beat of each request. Beats of different responses are never
 interleaved, but query beats may come between list beats. The slice never makes a list beat wait:
 ``fab_in_ready`` stays high for list data because the slice requests only as many vectors as its lane buffers can
-take.
+take. ``fab_in_ready`` may be low while table rows are forwarded east, until one cycle after the last row beat is
+taken.
 
 A core reset cancels every list read that is outstanding. The fabric must deliver no beat of a response to a request
 made before the reset, after the reset has been released.
@@ -298,7 +301,8 @@ Registers
 A register access is a four-phase handshake on ``clk_cfg``. You raise ``cfg_req`` with ``cfg_write``, ``cfg_addr``
 and ``cfg_wdata`` and hold them stable. The slice raises ``cfg_ack``, with ``cfg_rdata`` valid after a read. You then
 lower ``cfg_req``, and the slice lowers ``cfg_ack``. Raise the next request only once ``cfg_ack`` is low. A read of an
-unlisted index returns 0 and a write to one is ignored.
+unlisted index returns 0 and a write to one is ignored. Bits outside the listed fields read 0 and are ignored on a
+write.
 
 .. list-table::
    :header-rows: 1
@@ -385,18 +389,22 @@ and keeps no defined relation to the results until a core reset.
    * - ``LENGTH``
      - A response is shorter or longer than its request (``fab_in_last`` early or missing)
      - Fatal: ``FATAL`` is set, list beats and queries are taken and dropped without setting ``LIST_DROP`` or
-       ``QUERY_DROP``, and no request, credit or result is issued until a core reset
+       ``QUERY_DROP``, and no request, credit or result is issued until a core reset. A result beat that waits for
+       ``res_ready`` is withdrawn; a request that waits for ``fab_req_ready`` is still transferred. ``IDLE`` reads 0
+       until the core reset, so table rows are dropped with ``TABLE_DROP`` and ``START`` is refused with
+       ``BIST_REJECT``.
    * - ``BIST_REJECT``
-     - ``START`` is written while ``RUN`` is 1 or the slice is not idle
-     - BIST does not start
+     - ``START`` is written while ``RUN`` is 1, the slice is not idle or BIST runs
+     - BIST does not start, and a run under way goes on
 
 Operation
 ---------
 
 After a core reset the engine is stopped (``RUN`` = 0). Load the 256 centroid rows and the 256 directory rows, then
 write ``RUN`` = 1 and send queries. Queries may be sent while ``RUN`` is 0; they wait in their slots until ``RUN`` is
-set. Tables can only be loaded while ``RUN`` is 0, the slice is idle and BIST is not running. SRAM contents survive a
-core reset.
+set. Clearing ``RUN`` holds new rankings and list requests. A ranking under way ends, data already requested is
+scored, and the search goes on where it stopped when ``RUN`` is set again. The slice is not idle until then. Tables
+can only be loaded while ``RUN`` is 0, the slice is idle and BIST is not running. SRAM contents survive a core reset.
 
 ``NPROBE`` is sampled when the ranking of a query starts. A write to ``NPROBE`` applies to every query whose ranking
 starts after the write's acknowledge; for a query whose ranking starts while the write is in progress, either value
@@ -411,8 +419,9 @@ Resets
 ------
 
 ``rst_core_n`` and ``rst_cfg_n`` may be asserted at any time, each alone or together, and are synchronized inside the
-slice. Hold a reset low for at least 4 cycles of its clock, with the clock running. The logic behind it leaves reset
-within 5 cycles of the rising edge of the reset pin.
+slice. Hold a reset low for at least 4 cycles of its clock, with the clock running. A reset takes hold within 3
+cycles of its clock after its pin falls, and the logic behind it leaves reset within 5 cycles of the rising edge of
+the reset pin.
 
 During a ``clk_cfg`` reset ``clk_core`` must run at its functional rate, because the register front end's
 handshake is brought back to rest by the core within the reset's 4 cycles of ``clk_cfg``.
@@ -451,12 +460,14 @@ Latency and throughput
 
 The fabric latency is the number of cycles from the request's transfer on ``fab_req_*`` to the transfer of its first
 beat. The lane buffers hold 340 vectors, which sustain two vectors every three cycles up to a fabric latency of 450
-cycles. The derivation is in the specification's section Throughput.
+cycles. The derivation is in the specification's section Throughput. From an idle engine, a query's first list request
+leaves at most 1,560 cycles after its second beat is taken, and 3 cycles later for each empty list before its first
+non-empty one.
 
 A vector is in contention when it waits for a residual buffer or for a lane still busy with an earlier backlog. A
 query is in contention when ``res_ready`` is low, or when the east port is still sending an earlier query's result
-beats as the query's count is reached (16 beats take 16 cycles, so this happens only to a query of fewer than about
-11 vectors right behind a query with many results). Without contention, a query's first result beat is offered at
-the east port (``res_valid`` sampled high) at most 24 cycles after the clock edge that transfers the query's final
-list beat, and each vector's distance enters the top-k queue at most 20 cycles after the edge that transfers the
-list beat that completes it.
+beats as the query's count is reached (16 beats and the hand-off to the next query take 17 cycles, so this happens
+only to a query of fewer than about 12 vectors right behind a query with many results). Without contention, a query's
+first result beat is offered at the east port (``res_valid`` sampled high) at most 24 cycles after the clock edge that
+transfers the query's final list beat, and each vector's distance enters the top-k queue at most 20 cycles after the
+edge that transfers the list beat that completes it.

@@ -211,7 +211,7 @@ chunk boundary and takes exactly six cycles a vector. Consecutive words lie in a
 other bank in the same cycle. An idle lane leaves the fill two writes a cycle.
 
 A busy lane leaves the fill one write a cycle, so a lane that waited for all six words of a vector would start seven
-cycles after the completing beat and insert in cycle 19. Instead a lane starts as soon as the first word in its read
+cycles after the completing beat and insert in cycle 20. Instead a lane starts as soon as the first word in its read
 order is available, and every later word is written at least one cycle before its read. The fill writes the vector's
 words in the lane's read order into the bank that the lane is not reading, and the lane takes the first word straight
 from its fill buffer when it is not yet in its bank. A lane then starts by cycle 3 after the completing beat, whether
@@ -234,7 +234,8 @@ the same cycle. A query of count 0 gives the result buffer its single all-ones b
 
 The result buffer sends ``min(n, 16)`` beats, one a cycle, through two pipeline registers to the output register at
 the east pins, with a skid buffer because ``res_ready`` is registered at its pin. It takes the next copy at the edge
-at which its last beat moves on. The merge, the queue and the result buffer sit together at the east end of the lane
+after the one at which its last beat moves on, so one idle cycle separates two queries' beats when the second query
+waits for the buffer. The merge, the queue and the result buffer sit together at the east end of the lane
 tiles, so the insert path is short and only about 70 wires cross the east half of the block.
 
 Latency table
@@ -256,25 +257,27 @@ the final list beat of the query.
      - Length check passed, beat handed to the fill router (``list_valid``)
    * - 2
      - Words steered into the lane's fill buffer
-   * - 3 to 8
-     - Six reads in rotated order, the first from the fill buffer if its word is not yet in its bank
+   * - 3
+     - Lane start
    * - 4 to 9
+     - Six reads in rotated order, the first from the fill buffer if its word is not yet in its bank
+   * - 5 to 10
      - Read data registered
-   * - 5 to 12
+   * - 6 to 13
      - Difference and square, 16-term sum, accumulate
-   * - 13
-     - Candidate register, merge
    * - 14
-     - Top-k input register
+     - Candidate register, merge
    * - 15
-     - Insert
+     - Top-k input register
    * - 16
+     - Insert
+   * - 17
      - Copy to the result buffer, after the query's last insert
-   * - 17, 18
+   * - 18, 19
      - Result pipeline registers
-   * - 19
-     - East output register loaded
    * - 20
+     - East output register loaded
+   * - 21
      - ``res_valid`` high, first result beat sampled by the merge router at the end of the cycle
 
 Flow control
@@ -339,7 +342,7 @@ Wherever two users meet on one resource, the rule below fixes the outcome.
      - One slot a cycle, in query order
    * - Result buffer
      - Consecutive queries
-     - Copies in query order. A copy waits until the previous query's last beat moves on.
+     - Copies in query order. A copy waits until the cycle after the previous query's last beat moves on.
 
 Latency
 -------
@@ -348,19 +351,20 @@ Each vector's distance must enter the top-k queue at most 20 cycles after the ed
 and each query's first result beat must be sampled at the east port at most 24 cycles after the edge that transfers
 its final list beat. The insert itself takes one cycle.
 
-Without contention every vector is inserted by cycle 15 of the latency table. A vector spans six words and a beat
+Without contention every vector is inserted by cycle 16 of the latency table. A vector spans six words and a beat
 holds four, so no beat completes two vectors, and completing beats come at least one cycle apart. The four vectors
 after vector ``v`` hold 24 words, of which at most two share its completing beat, so the completing beats of ``v`` and
-``v+4``, which go to the same lane, are at least six cycles apart. The lane has then finished reading ``v`` by cycle 2
-of ``v+4`` and starts ``v+4`` by cycle 3. Every candidate is ready by cycle 13 of its own vector. The merge takes the
-candidate before it by cycle 13 of that vector, at least a cycle earlier, so it takes each candidate by cycle 13 as
-well, although lanes may finish together. The vector bound therefore has five cycles of margin.
+``v+4``, which go to the same lane, are at least six cycles apart. The lane then reads the last word of ``v`` by
+cycle 3 of ``v+4`` and starts ``v+4`` by that cycle. Every candidate is in its candidate register by cycle 14 of its
+own vector. The merge takes the candidate before it at least a cycle earlier, so it takes each candidate by cycle 15,
+although lanes may finish together. The vector bound therefore has four cycles of margin.
 
-After a query's last insert in cycle 15, the copy, two pipeline registers and the output register bring the first
-result beat to the merge router in cycle 20, four cycles inside the bound, provided that the result buffer is free for
-the copy. The previous query's beats leave the buffer one a cycle, at most 16 of them, and the next copy comes at
-least 1.5 cycles for each vector of the next query after the previous copy. A query of 11 or more vectors therefore
-never waits for the buffer. A shorter query right behind a query with many results can wait for the east port to
+After a query's last insert in cycle 16, the copy, two pipeline registers and the output register bring the first
+result beat to the merge router in cycle 21, three cycles inside the bound, provided that the result buffer is free for
+the copy. The previous query's beats leave the buffer one a cycle, at most 16 of them, and the buffer takes the next
+copy one cycle after the last of them, so 17 cycles after the previous copy at the earliest. The next copy comes at
+least 1.5 cycles for each vector of the next query after the previous copy, so a query of 12 or more vectors never
+waits for the buffer. A shorter query right behind a query with many results can wait for the east port to
 finish the earlier beats, which is a wait for a shared port like ``res_ready`` low.
 
 A vector is in contention when it waits for a residual buffer or for a lane still busy with an earlier backlog. A
@@ -371,7 +375,7 @@ least 16 vectors, ``res_ready`` always high and the fabric at full rate, the sus
 
 The testbench measures the result latency at the pins. The vector latency ends at the insert, which no port shows, so
 the latency monitor reads the hooks of units.rst instead. ``u_fill_router.vector_complete`` is high in cycle 2 of the
-latency table and ``u_topk_queue.insert_fire`` in cycle 15. The monitor adds two cycles to the distance between them,
+latency table and ``u_topk_queue.insert_fire`` in cycle 16. The monitor adds two cycles to the distance between them,
 for the west input register and ``list_valid``, and the sum must be at most 20.
 
 Throughput
@@ -741,10 +745,10 @@ Sizes and margins
      - 1,332, with 666.07 at 1,500
    * - Vector latency
      - Latency table
-     - 15 cycles against 20
+     - 16 cycles against 20
    * - Result latency
      - Latency table
-     - 20 cycles against 24, 24 for an 8-vector query behind 16 results
+     - 21 cycles against 24, 26 for an 8-vector query behind 16 results
    * - Residual broadcast
      - 2 buffers x 16 dimensions x 9 bits
      - 288 bits a cycle

@@ -256,4 +256,5 @@ tag and a free flag back from the result buffer.
 Control, ``u_cfg_regs`` to the core: ``ctrl_run``, ``nprobe`` (8), ``bist_start`` (pulse). Status to ``u_cfg_regs``:
 ``engine_idle``, ``fatal``, ``bist_busy``, ``bist_done``, ``bist_fail``, ``bist_fail_map`` (``4 + 2 LANES``), and
 the error pulses ``err_table_drop``, ``err_list_drop``, ``err_query_drop``, ``err_nprobe_range``, ``err_length``,
-``err_bist_reject``. The engine ranks and scans only while ``ctrl_run`` is high and BIST is not busy.
+``err_bist_reject``. The engine starts a ranking or a list request only while ``ctrl_run`` is high and BIST is not
+busy. A ranking under way when ``ctrl_run`` falls ends, and data already requested is scored.
