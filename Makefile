@@ -26,6 +26,7 @@ SYNTH_INPUTS := design.json $(RTL_FILES) $(RTL_INCLUDES) flow/synth.tcl
 
 # Stage scripts and what they read besides the previous checkpoint
 OPENROAD_SETUP := flow/setup.tcl
+FINAL_INPUTS := flow/final.tcl $(OPENROAD_SETUP) constraints/func.sdc
 FLOORPLAN_INPUTS := flow/floorplan.tcl $(OPENROAD_SETUP) constraints/func.sdc
 SCAN_INPUTS := flow/scan_swap.tcl $(OPENROAD_SETUP)
 PDN_INPUTS := flow/pdn.tcl $(OPENROAD_SETUP) scripts/bumps.py
@@ -184,7 +185,6 @@ CTS_INPUTS := flow/cts.tcl $(OPENROAD_SETUP) constraints/func.sdc
 GROUTE_INPUTS := flow/global_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 DROUTE_INPUTS := flow/detail_route.tcl $(OPENROAD_SETUP) constraints/func.sdc
 ECO_INPUTS := flow/eco.tcl flow/eco_split_pins.tcl flow/extract.tcl $(OPENROAD_SETUP) constraints/func.sdc
-FINAL_INPUTS := flow/final.tcl $(OPENROAD_SETUP) constraints/func.sdc
 
 .PHONY: cts route
 
@@ -362,12 +362,31 @@ $(BUILD_DIR)/7_4_repair.odb: $(BUILD_DIR)/7_4_repair.sha256
 	$(OPENROAD) -log $(LOGS)/7_4_repair.log flow/eco_repair.tcl
 
 # Route the repair round's nets
-$(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_4_repair.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
+$(BUILD_DIR)/7_5_route.sha256: $(BUILD_DIR)/7_4_repair.odb flow/eco_droute.tcl $(OPENROAD_SETUP) FORCE
+	$(call stamp)
+
+$(BUILD_DIR)/7_5_route.odb: $(BUILD_DIR)/7_5_route.sha256
+	@echo "== ECO repair round's detailed route, up to two attempts a session"
+	$(call eco_droute,$(BUILD_DIR)/7_4_repair.odb,$(BUILD_DIR)/reports/eco_repair_routed_nets.txt,$@,eco_repair_droute)
+
+# Threshold swaps on the routed ECO
+# The block's default round (flow/eco.tcl with ECO_VT_ONLY) runs unchanged in a folder of its own, where the routed
+# ECO stands as its input, so that the block's stamps stay as they are. It mends setup and hold misses of a few
+# picoseconds that the route leaves, and the SRAM leads, without routing.
+ECO_VT_DIR := $(BUILD_DIR)/vt
+$(BUILD_DIR)/5_3_eco.sha256: $(BUILD_DIR)/7_5_route.odb flow/eco.tcl flow/eco_split_pins.tcl flow/extract.tcl $(OPENROAD_SETUP) \
+    constraints/func.sdc FORCE
 	$(call stamp)
 
 $(BUILD_DIR)/5_3_eco.odb: $(BUILD_DIR)/5_3_eco.sha256
-	@echo "== ECO repair round's detailed route, up to two attempts a session"
-	$(call eco_droute,$(BUILD_DIR)/7_4_repair.odb,$(BUILD_DIR)/reports/eco_repair_routed_nets.txt,$@,eco_repair_droute)
+	@echo "== threshold swaps on the routed ECO"
+	rm -rf $(ECO_VT_DIR)
+	mkdir -p $(ECO_VT_DIR)/logs $(ECO_VT_DIR)/reports
+	cp $(BUILD_DIR)/7_5_route.odb $(ECO_VT_DIR)/5_2_route.odb
+	BUILD_DIR=$(ECO_VT_DIR) ECO_VT_ONLY=1 $(OPENROAD) -log $(LOGS)/5_3_eco.log flow/eco.tcl
+	cp $(ECO_VT_DIR)/logs/5_3_eco_extract.log $(LOGS)/
+	mv $(ECO_VT_DIR)/5_3_eco.odb $@
+	rm -rf $(ECO_VT_DIR)
 
 endif
 
