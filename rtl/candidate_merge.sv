@@ -38,19 +38,38 @@ module candidate_merge #(
         assign cand_ready[lane] = output_free && turn == LW'(lane);
     end
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            turn <= '0;
-            vector <= '0;
-            topk_valid <= 1'b0;
-        end else begin
-            if (output_free) begin
-                topk_valid <= cand_valid[turn];
+    // The power-of-two branch is the laid-out logic, kept as built so that its netlist does not change. Its wrap
+    // term is constant there.
+    if (WRAP_ALIGNED) begin : g_aligned
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                turn <= '0;
+                vector <= '0;
+                topk_valid <= 1'b0;
+            end else begin
+                if (output_free) begin
+                    topk_valid <= cand_valid[turn];
+                end
+                if (take) begin
+                    vector <= vector + VW'(1);
+                    turn <= (turn == LW'(LANES - 1) || (!WRAP_ALIGNED && vector == VW'((1 << VW) - 1))) ? '0
+                            : turn + LW'(1);
+                end
             end
-            if (take) begin
-                vector <= vector + VW'(1);
-                turn <= (turn == LW'(LANES - 1) || (!WRAP_ALIGNED && vector == VW'((1 << VW) - 1))) ? '0
-                        : turn + LW'(1);
+        end
+    end else begin : g_in_turn
+        // Keep the lanes in turn across the wrap
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                turn <= '0;
+                topk_valid <= 1'b0;
+            end else begin
+                if (output_free) begin
+                    topk_valid <= cand_valid[turn];
+                end
+                if (take) begin
+                    turn <= turn == LW'(LANES - 1) ? '0 : turn + LW'(1);
+                end
             end
         end
     end

@@ -74,23 +74,46 @@ module fill_router #(
     assign fill_data = list_data;
 
     // Count vectors and track the lane of the current one
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            position <= AT_WORD0;
-            vector <= '0;
-            lane <= '0;
-            next_lane <= LW'(1);
-        end else if (list_valid) begin
-            case (position)
-                AT_WORD0: position <= AT_WORD4;
-                AT_WORD4: position <= position_t'(list_half ? AT_WORD0 : AT_WORD2);
-                default: position <= AT_WORD0;
-            endcase
-            if (vector_complete) begin
-                vector <= vector + VW'(1);
-                lane <= next_lane;
-                next_lane <= (next_lane == LW'(LANES - 1) || (!WRAP_ALIGNED && vector == VW'((1 << VW) - 2))) ? '0
-                             : next_lane + LW'(1);
+    // The power-of-two branch is the laid-out logic, kept as built so that its netlist does not change. Its wrap
+    // term is constant there.
+    if (WRAP_ALIGNED) begin : g_aligned
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                position <= AT_WORD0;
+                vector <= '0;
+                lane <= '0;
+                next_lane <= LW'(1);
+            end else if (list_valid) begin
+                case (position)
+                    AT_WORD0: position <= AT_WORD4;
+                    AT_WORD4: position <= position_t'(list_half ? AT_WORD0 : AT_WORD2);
+                    default: position <= AT_WORD0;
+                endcase
+                if (vector_complete) begin
+                    vector <= vector + VW'(1);
+                    lane <= next_lane;
+                    next_lane <= (next_lane == LW'(LANES - 1) || (!WRAP_ALIGNED && vector == VW'((1 << VW) - 2))) ? '0
+                                 : next_lane + LW'(1);
+                end
+            end
+        end
+    end else begin : g_in_turn
+        // Keep the lanes in turn across the wrap
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                position <= AT_WORD0;
+                lane <= '0;
+                next_lane <= LW'(1);
+            end else if (list_valid) begin
+                case (position)
+                    AT_WORD0: position <= AT_WORD4;
+                    AT_WORD4: position <= position_t'(list_half ? AT_WORD0 : AT_WORD2);
+                    default: position <= AT_WORD0;
+                endcase
+                if (vector_complete) begin
+                    lane <= next_lane;
+                    next_lane <= next_lane == LW'(LANES - 1) ? '0 : next_lane + LW'(1);
+                end
             end
         end
     end

@@ -53,22 +53,9 @@ module scan_lane #(
     localparam logic [1:0] PLACES = 2'd3;
     localparam logic [7:0] LAST_BASE = 8'd252;
 
-    // Vector numbers wrap at 2^20, which is a multiple of LANES only for a power of two. Otherwise a lane's
-    // first vector after the wrap is its own lane number.
-    localparam bit WRAP_ALIGNED = ((1 << VW) % LANES) == 0;
-
     // Three lanes take words faster than a reading lane can write them. There a lane starts a vector only once
     // the fill buffer is empty, and while it waits the fill writes both banks.
     localparam bit FILL_THROTTLE = LANES < 4;
-
-    function automatic logic [VW-1:0] following_vector(input logic [VW-1:0] vector);
-        logic [VW:0] sum;
-        sum = {1'b0, vector} + (VW+1)'(LANES);
-        if (sum[VW] && !WRAP_ALIGNED) begin
-            return VW'(LANE);
-        end
-        return sum[VW-1:0];
-    endfunction
 
     logic [2:0] read_phase;
     logic [2:0] write_phase;
@@ -180,7 +167,7 @@ module scan_lane #(
         end else begin
             if (start) begin
                 reading <= 1'b1;
-                next_vector <= following_vector(next_vector);
+                next_vector <= next_vector + VW'(LANES);
             end else if (last_read) begin
                 reading <= 1'b0;
             end
@@ -191,7 +178,7 @@ module scan_lane #(
                 read_base <= read_base == LAST_BASE ? 8'd0 : read_base + 8'd3;
             end
             if (chunks_done) begin
-                lane_done_vector <= following_vector(lane_done_vector);
+                lane_done_vector <= lane_done_vector + VW'(LANES);
             end
             lane_slot_free <= last_read;
         end
