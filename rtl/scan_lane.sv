@@ -53,9 +53,10 @@ module scan_lane #(
     localparam logic [1:0] PLACES = 2'd3;
     localparam logic [7:0] LAST_BASE = 8'd252;
 
-    // Three lanes take words faster than a reading lane can write them. There a lane starts a vector only once
-    // the fill buffer is empty, and while it waits the fill writes both banks.
-    localparam bit FILL_THROTTLE = LANES < 4;
+    // Three lanes take four words a cycle between them at the full rate, more than the one write a cycle that a
+    // reading lane leaves its banks. Their fill buffer holds six vectors to take up the surplus of a burst.
+    localparam bit DEEP_FILL = LANES < 4;
+    localparam int FILL_SETS = DEEP_FILL ? 6 : 2;
 
     logic [2:0] read_phase;
     logic [2:0] write_phase;
@@ -80,7 +81,7 @@ module scan_lane #(
     logic run_pop;
     logic candidate_taken;
     logic fill_started;
-    logic [1:0] set_pending;
+    logic [FILL_SETS-1:0] set_pending;
     logic [1:0] write_enable;
     logic [15:0] write_address;
     logic [255:0] write_data;
@@ -106,7 +107,9 @@ module scan_lane #(
     assign write_phase = read_phase == 3'd5 ? 3'd0 : read_phase + 3'd1;
 
     // Fill buffer and ring writes
-    lane_fill_buffer u_fill_buffer (
+    lane_fill_buffer #(
+        .SETS(FILL_SETS)
+    ) u_fill_buffer (
         .clk          (clk),
         .rst          (rst),
         .scan_en      (scan_en),
@@ -152,7 +155,16 @@ module scan_lane #(
     // Every word of the vector is already in the fill buffer or the ring. The fill writes the word read first in
     // this cycle and each later word one cycle before its read, in the bank that the read leaves free.
     assign last_read = reading && read_count == 3'd5;
-    assign fill_clear = !FILL_THROTTLE || set_pending == 2'b00;
+
+    // Hold a lane of three while fewer than two fill sets are free
+    // The next two vectors of the lane can begin to arrive during the six reads, before the reads have freed a
+    // set. A partly filled set counts as taken.
+    if (DEEP_FILL) begin : g_fill_room
+        assign fill_clear = $countones({set_pending, fill_started}) <= FILL_SETS - 2;
+    end else begin : g_fill_open
+        assign fill_clear = 1'b1;
+    end
+
     assign start = (!reading || last_read) && ring_count != 7'd0 && head_valid && !head_passed && residual_ready
                    && places_used != PLACES && fill_clear;
 
