@@ -109,19 +109,19 @@ runs/synth_trial.rst). Cells include the macros, and the area is the Liberty are
      - Area (um2)
      - Core at 53% and 1.5:1 (um)
    * - 3
-     - 105,679
-     - 21,879
-     - 31,600
-     - 299 x 199
+     - 128,182
+     - 31,241
+     - 35,600
+     - 318 x 212
    * - 4
      - 131,044
      - 25,068
      - 37,458
      - 326 x 217
    * - 5
-     - 139,057
-     - 28,373
-     - 41,600
+     - 138,302
+     - 28,333
+     - 41,500
      - 343 x 229
 
 The count at 4 lanes, 131,044, is 2.5 times the estimate of 52,000, so the planned size is corrected to it: the block
@@ -197,9 +197,9 @@ run number) to every lane before the cluster's first request. At the end of a qu
 query's tag and vector count to the top-k queue in a query descriptor, so neither is read later from the query slot,
 which is reused long before the results leave.
 
-The fill router numbers list vectors continuously across clusters and queries and deals vector ``v`` to lane
-``v mod 4``. A lane finds each vector's ID from its run descriptors, so no ID travels with the data. Each lane's fill
-buffer takes up to four words a cycle from a beat.
+The fill router numbers list vectors continuously across clusters and queries and deals them to the lanes strictly in
+turn, by the rule in units.rst. A lane finds each vector's ID from its run descriptors, so no ID travels with the data.
+Each lane's fill buffer takes up to four words a cycle from a beat.
 
 Lanes
 ~~~~~
@@ -216,6 +216,17 @@ order is available, and every later word is written at least one cycle before it
 words in the lane's read order into the bank that the lane is not reading, and the lane takes the first word straight
 from its fill buffer when it is not yet in its bank. A lane then starts by cycle 3 after the completing beat, whether
 it was idle or busy.
+
+At three lanes each lane receives 4/3 words a cycle while the fabric runs at the full rate, more than the one write a
+cycle that a reading lane leaves the fill. A lane of three therefore has a fill buffer of six vectors instead of two,
+and it keeps reading every cycle through a burst while the buffer takes up the surplus. The fill writes the surplus in
+the gaps between bursts, which the ring credits leave once the rings are full. A lane of three starts a vector only
+while at least two of its six sets are free, where a partly filled set counts as taken. The fill writes the oldest set
+first, so sets free in order. A lane's vectors lie 18 words apart in the list data, so their first words arrive at
+least four cycles apart, and at most two of them arrive during the six reads of a vector, each into a set that was free
+at the start. While a lane holds back, both banks are written every cycle and the oldest set is written within three
+cycles, sooner than the next vector can arrive. No traffic on the west port can therefore overrun the buffer. At four
+and five lanes a lane receives at most one word a cycle, and the fill buffer keeps two sets.
 
 The lane forms 16 differences of 10 bits, squares and sums them, and accumulates the six partial sums into the 24-bit
 distance. The residual of run ``s`` is formed into buffer ``s mod 2`` once run ``s-2`` has passed every lane, and a

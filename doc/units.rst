@@ -8,8 +8,9 @@ registers where a fixed delay is harmless (it is, wherever a signal travels with
 
 ``LANES`` is a parameter of the top (planned 4, legal 3 to 5). Vector numbers are 20 bits wide (``VW`` = 20), count
 every list vector in arrival order from 0 after a core reset, continuously across clusters and queries, and wrap.
-Compare them only by modular difference: ``a`` is at or beyond ``b`` when ``(a - b) mod 2^20 < 2^19``. Vector ``v``
-goes to lane ``v mod LANES``.
+Compare them only by modular difference: ``a`` is at or beyond ``b`` when ``(a - b) mod 2^20 < 2^19``. The lanes take
+the vectors strictly in turn, lane 0 first after a core reset and on across the wrap, so a lane's next vector number is
+its last plus ``LANES``, modulo 2^20.
 
 Units
 -----
