@@ -109,8 +109,8 @@ runs/synth_trial.rst). Cells include the macros, and the area is the Liberty are
      - Area (um2)
      - Core at 53% and 1.5:1 (um)
    * - 3
-     - 128,182
-     - 31,241
+     - 126,175
+     - 31,259
      - 35,600
      - 318 x 212
    * - 4

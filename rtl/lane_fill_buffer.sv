@@ -121,12 +121,19 @@ module lane_fill_buffer #(
     end
 
     // Serve the oldest vector first
-    // While a vector is partly filled the set after it holds the oldest. Otherwise the fill set can only hold
-    // words of the vector SETS back, which is older still.
+    // Of two sets, the other one holds the older vector while a vector is partly filled. Otherwise the fill set can
+    // only hold words of the vector two back, which is older still. More sets keep a pointer to the oldest, which
+    // steps on once its vector is written, so that the banks' choice stays short.
     if (SETS == 2) begin : g_pair_order
         assign priority_set = fill_started ? !fill_set : fill_set;
     end else begin : g_ring_order
-        assign priority_set = fill_started ? following_set(fill_set) : fill_set;
+        always_ff @(posedge clk) begin
+            if (rst) begin
+                priority_set <= '0;
+            end else if (priority_set != fill_set && (pending[priority_set] & ~written[priority_set]) == 6'd0) begin
+                priority_set <= following_set(priority_set);
+            end
+        end
     end
 
     // Pick one word for each bank that the read leaves free
@@ -149,19 +156,24 @@ module lane_fill_buffer #(
         if (SETS == 2) begin : g_pair_choice
             assign chosen_set = (|candidates[priority_set]) ? priority_set : !priority_set;
         end else begin : g_ring_choice
-            // Take the first set in age order that holds a word for this bank
+            // Take the oldest set, or the one after it once this bank has written its words
+            // Both banks take the same number of words from each beat and write in turn while the lane reads, so
+            // neither gets more than a set ahead of the other and no later set can hold this bank's oldest word.
+            assign chosen_set = (|candidates[priority_set]) ? priority_set : following_set(priority_set);
+
+            // Check that the chosen set holds a word whenever any set does
+            logic any_candidate;
+
             always_comb begin
-                logic [SET_BITS-1:0] set;
-                logic found;
-                chosen_set = priority_set;
-                set = priority_set;
-                found = 1'b0;
-                for (int step = 0; step < SETS; step++) begin
-                    if (!found && |candidates[set]) begin
-                        chosen_set = set;
-                        found = 1'b1;
-                    end
-                    set = following_set(set);
+                any_candidate = 1'b0;
+                for (int set = 0; set < SETS; set++) begin
+                    any_candidate = any_candidate || (|candidates[set]);
+                end
+            end
+
+            always_ff @(posedge clk) begin
+                if (!rst) begin
+                    bank_order : assert (!any_candidate || (|candidates[chosen_set]));
                 end
             end
         end
