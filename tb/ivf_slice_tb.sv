@@ -2,7 +2,7 @@
 module ivf_slice_tb;
   import ivf_tb_pkg::*;
 
-  localparam int LANES = 4;
+  parameter int LANES = 4;
   localparam int MAX_QUERIES = 32;
   localparam int MAX_TABLES = 8;
   localparam int MAX_RESULTS = MAX_QUERIES * 16;
@@ -58,7 +58,7 @@ module ivf_slice_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  ivf_slice dut (
+  ivf_slice #(.LANES(LANES)) dut (
     .clk_core(clk_core),
     .clk_cfg(clk_cfg),
     .rst_core_n(rst_core_n),
@@ -1767,6 +1767,44 @@ module ivf_slice_tb;
     expect_register(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR at the end");
   endtask
 
+  // Lane count runs
+
+  // The rate that the lanes and the port allow, less one vector a kilocycle for the edges of the window
+  task automatic test_lane_rate(int latency);
+    longint window_cycles;
+    longint window_vectors;
+    real rate;
+    real lane_rate;
+    real port_rate;
+    int bar;
+    start(latency);
+    run_engine();
+    for (int q = 0; q < query_count; q++) begin
+      send_query(q);
+    end
+    wait_results(200000);
+
+    // throughput window: second query's first list beat to second-to-last query's last list beat
+    window_cycles = final_beat_edge[query_count - 2] - first_beat_edge[1] + 1;
+    window_vectors = 0;
+    for (int q = 1; q <= query_count - 2; q++) begin
+      window_vectors += query_vectors[q];
+    end
+    rate = real'(window_vectors) * 1000.0 / real'(window_cycles);
+    lane_rate = 1000.0 * real'(LANES) / 6.0;
+    port_rate = 1000.0 * real'(window_vectors) / (1.5 * real'(window_vectors) + 2.0 * real'(query_count - 2));
+    bar = $rtoi(lane_rate < port_rate ? lane_rate : port_rate) - 1;
+    note($sformatf("%0d vectors in %0d cycles at fabric latency %0d", window_vectors, window_cycles, latency));
+    $display("rate bar %0d vectors per kilocycle: %0d lanes score %0.1f and the port carries %0.1f, %s", bar, LANES,
+             lane_rate, port_rate, "less one for the edges of the window");
+    $display("FIGURE vectors_per_kilocycle %0.1f", rate);
+    $display("FIGURE rate_bar %0d", bar);
+    final_checks();
+    if (rate < real'(bar)) begin
+      fail($sformatf("%0.1f vectors per kilocycle, below the bar of %0d", rate, bar));
+    end
+  endtask
+
   // Case loading and the run
 
   task automatic load_case(string name);
@@ -1835,8 +1873,13 @@ module ivf_slice_tb;
       $display("BENCH FAIL: no +test=NAME given");
       $finish;
     end
-    // The fault runs share the case of the bist run.
-    load_case(test == "bist_fault" ? "bist" : test);
+
+    // The fault runs share the case of the bist run, and the lane rate run at latency 450 the workload's.
+    if (test == "lane_rate_workload") begin
+      load_case("workload");
+    end else begin
+      load_case(test == "bist_fault" ? "bist" : test);
+    end
     case (test)
       "workload": test_workload();
       "latency": test_latency();
@@ -1850,6 +1893,8 @@ module ivf_slice_tb;
       "protocol": test_protocol();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "lane_rate": test_lane_rate(20);
+      "lane_rate_workload": test_lane_rate(450);
       default: fail({"unknown test ", test});
     endcase
     if (vector_latency_max >= 0) begin

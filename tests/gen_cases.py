@@ -560,11 +560,19 @@ def bist():
     case.write()
 
 
+def lane_rate():
+    case = Case("lane_rate", 12, random_length(96, 132, even=True), 112)
+    for group in range(3):
+        case.add(case.query_near(group), 8, [250] * 8)
+    directory = case.write()
+    assert all(vectors_of(case, index, directory) == 2000 for index in range(3))
+
+
 def main():
     CASES.mkdir(parents=True, exist_ok=True)
     (CASES / "centroids.hex").write_text(HEADER + centroid_lines(CENTROIDS))
     for write in (workload, latency, backpressure, short_lists, nprobe, ties, registers, core_reset, cfg_reset,
-                  protocol, bist):
+                  protocol, bist, lane_rate):
         print(f"writing {write.__name__}")
         write()
 
