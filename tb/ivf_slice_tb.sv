@@ -379,7 +379,7 @@ module ivf_slice_tb;
       if (current_response.shape == SHAPE_LONG) response_total++;
     end
     if (response_active && $urandom_range(99) >= list_pause_pct) begin
-      present(list_beat(current_response.address + 32'(response_sent)), KIND_LIST,
+      present(fabric_list_beat(current_response.address + 32'(response_sent)), KIND_LIST,
               response_sent == response_total - 1, 1'b1);
       return;
     end
@@ -1769,6 +1769,284 @@ module ivf_slice_tb;
 
   // Lane count runs
 
+  // planted list vectors, as byte addresses and the codes of one vector
+  longint plant_start = -1;
+  longint plant_end = -1;
+  logic [767:0] plant_codes;
+
+  function automatic logic [7:0] fabric_byte(logic [31:0] address);
+    if (longint'(address) >= plant_start && longint'(address) < plant_end) begin
+      return plant_codes[8 * ((longint'(address) - plant_start) % 96) +: 8];
+    end
+    return list_byte(address);
+  endfunction
+
+  function automatic logic [511:0] fabric_list_beat(logic [31:0] beat_address);
+    logic [511:0] beat;
+    logic [31:0] first;
+    beat = list_beat(beat_address);
+    first = {beat_address[25:0], 6'd0};
+    if (longint'(first) + 64 > plant_start && longint'(first) < plant_end) begin
+      for (int i = 0; i < 64; i++) begin
+        beat[8*i +: 8] = fabric_byte(first + 32'(i));
+      end
+    end
+    return beat;
+  endfunction
+
+  // Reference search of one query over the tables in use, with the planted vectors
+  int reference_probed [16];
+
+  function automatic int dimension(logic [767:0] vector, int d);
+    return int'($signed(vector[8*d +: 8]));
+  endfunction
+
+  task automatic rank_query(int query, output int probes);
+    int distance [256];
+    int best;
+    bit taken;
+    probes = query_nprobe[query] < 1 ? 1 : query_nprobe[query] > 16 ? 16 : query_nprobe[query];
+    for (int k = 0; k < 256; k++) begin
+      distance[k] = 0;
+      for (int d = 0; d < 96; d++) begin
+        distance[k] += (dimension(query_mem[query][767:0], d) - dimension(centroid_mem[k], d))
+                       * (dimension(query_mem[query][767:0], d) - dimension(centroid_mem[k], d));
+      end
+    end
+
+    // nearest first, equal distances to the lower cluster
+    for (int p = 0; p < probes; p++) begin
+      best = -1;
+      for (int k = 0; k < 256; k++) begin
+        taken = 1'b0;
+        for (int j = 0; j < p; j++) begin
+          if (reference_probed[j] == k) taken = 1'b1;
+        end
+        if (!taken && (best < 0 || distance[k] < distance[best])) best = k;
+      end
+      reference_probed[p] = best;
+    end
+  endtask
+
+  task automatic reference_search(int query, int offset);
+    int probes;
+    int residual [96];
+    int length;
+    int sum;
+    int difference;
+    int kept;
+    int place;
+    int best_distance [16];
+    logic [23:0] best_id [16];
+    logic [23:0] id;
+    logic [63:0] entry;
+    logic [31:0] start;
+    longint vectors;
+    longint beats;
+    rank_query(query, probes);
+    kept = 0;
+    vectors = 0;
+    beats = 0;
+    for (int p = 0; p < probes; p++) begin
+      entry = directory_mem[reference_probed[p]];
+      length = int'(entry[39:24]);
+      if (length > 0) begin
+        beats += (96 * length + 63) / 64;
+        for (int d = 0; d < 96; d++) begin
+          residual[d] = dimension(query_mem[query][767:0], d) - dimension(centroid_mem[reference_probed[p]], d);
+        end
+
+        // score every vector, keeping the 16 nearest by distance and then ID
+        for (int i = 0; i < length; i++) begin
+          start = {entry[23:0], 6'd0} + 32'(96 * i);
+          sum = 0;
+          for (int d = 0; d < 96; d++) begin
+            difference = residual[d] - int'($signed(fabric_byte(start + 32'(d))));
+            sum += difference * difference;
+          end
+          id = entry[63:40] + 24'(i);
+          vectors++;
+          if (kept < 16 || sum < best_distance[15] || (sum == best_distance[15] && id < best_id[15])) begin
+            place = kept < 16 ? kept : 15;
+            while (place > 0 && (best_distance[place - 1] > sum
+                                 || (best_distance[place - 1] == sum && best_id[place - 1] > id))) begin
+              best_distance[place] = best_distance[place - 1];
+              best_id[place] = best_id[place - 1];
+              place--;
+            end
+            best_distance[place] = sum;
+            best_id[place] = id;
+            if (kept < 16) kept++;
+          end
+        end
+        note($sformatf("reference: query %0d, cluster %0d (rank %0d) scored, %0d vectors so far", query,
+                       reference_probed[p], p, vectors));
+        $fflush;
+      end
+    end
+
+    // the single all-ones beat of a query with no vector
+    if (kept == 0) begin
+      best_distance[0] = 24'hFF_FFFF;
+      best_id[0] = 24'hFF_FFFF;
+      kept = 1;
+    end
+    for (int r = 0; r < kept; r++) begin
+      expected_mem[offset + r] = {3'b0, r == kept - 1, query_tag[query], best_id[r], 24'(best_distance[r])};
+    end
+    query_results[query] = kept;
+    query_vectors[query] = int'(vectors);
+    query_beats[query] = int'(beats);
+    query_first_cluster[query] = reference_probed[0];
+    query_offset[query] = offset;
+  endtask
+
+  // Wrap case: query A scans cluster 16 (vectors 0 to 999), query B the 16 lists of 65,535 vectors that share one
+  // base, so its vector 1,047,576 is numbered 2^20 and wraps to 0 at offset 64,551 of its 16th list.
+  localparam int WRAP_LENGTH = 65535;
+  localparam int WRAP_FIRST_LENGTH = 1000;
+  localparam int PLANT_OFFSET = 64543;
+  localparam int PLANT_COUNT = 12;
+  localparam logic [23:0] WRAP_BASE = 24'h01_0000;
+  localparam logic [23:0] FIRST_BASE = 24'h04_0000;
+  localparam logic [23:0] SPARE_BASE = 24'h05_0000;
+
+  task automatic build_wrap_case();
+    logic [767:0] point;
+    int spread;
+    int offset;
+    int last_rank;
+    int probes;
+    int wrap_index;
+    int list_rank;
+    logic [23:0] wrap_ids [2];
+    int found;
+
+    // the point P, sixteen centroids within 1 of it at distinct distances, and far centroids
+    for (int d = 0; d < 96; d++) begin
+      point[8*d +: 8] = 8'((37 * d) % 161 - 80);
+    end
+    for (int k = 0; k < 16; k++) begin
+      spread = 2 + 5 * ((7 * k) % 16);
+      for (int d = 0; d < 96; d++) begin
+        offset = ((11 * d + 5 * k) % 96) < spread ? ((d + k) % 2 == 1 ? 1 : -1) : 0;
+        centroid_mem[k][8*d +: 8] = 8'(dimension(point, d) + offset);
+      end
+    end
+    for (int k = 16; k < 256; k++) begin
+      for (int d = 0; d < 96; d++) begin
+        centroid_mem[k][8*d +: 8] = k == 16 ? 8'd100 : 8'((53 * d + 29 * k) % 201 - 100);
+      end
+    end
+
+    // one base for clusters 0 to 15, a list of 1,000 for cluster 16, short lists elsewhere
+    for (int k = 0; k < 256; k++) begin
+      if (k < 16) begin
+        directory_mem[k] = {24'h10_0000 + 24'(k << 16), 16'(WRAP_LENGTH), WRAP_BASE};
+      end else if (k == 16) begin
+        directory_mem[k] = {24'h00_0100, 16'(WRAP_FIRST_LENGTH), FIRST_BASE};
+      end else begin
+        directory_mem[k] = {24'h80_0000 + 24'(4 * k), 16'd2, SPARE_BASE + 24'(2 * k)};
+      end
+      centroid_sets[0][k] = centroid_mem[k];
+      directory_sets[0][k] = directory_mem[k];
+    end
+    table_count = 1;
+
+    // queries A and B
+    query_count = 2;
+    query_mem[0] = {8'd0, 8'd1, 16'h5A00, centroid_mem[16]};
+    query_mem[1] = {8'd0, 8'd16, 16'h5A01, point};
+    for (int q = 0; q < 2; q++) begin
+      query_nprobe[q] = int'(query_mem[q][791:784]);
+      query_tag[q] = query_mem[q][783:768];
+      query_table[q] = 0;
+    end
+
+    // Plant twelve vectors equal to P minus B's 16th centroid, which score 0 in that list alone
+    rank_query(1, probes);
+    for (int p = 0; p < 16; p++) begin
+      if (reference_probed[p] > 15) fail($sformatf("query B probes cluster %0d at rank %0d", reference_probed[p], p));
+    end
+    last_rank = reference_probed[15];
+    for (int d = 0; d < 96; d++) begin
+      plant_codes[8*d +: 8] = 8'(dimension(point, d) - dimension(centroid_mem[last_rank], d));
+    end
+    plant_start = longint'({WRAP_BASE, 6'd0}) + 96 * PLANT_OFFSET;
+    plant_end = plant_start + 96 * PLANT_COUNT;
+    note($sformatf("query B ranks cluster %0d 16th; vectors %0d to %0d of the shared list planted", last_rank,
+                   PLANT_OFFSET, PLANT_OFFSET + PLANT_COUNT - 1));
+
+    // expected results
+    reference_search(0, 0);
+    reference_search(1, query_results[0]);
+    if (query_vectors[0] != WRAP_FIRST_LENGTH || query_vectors[1] != 16 * WRAP_LENGTH) begin
+      fail($sformatf("queries scan %0d and %0d vectors", query_vectors[0], query_vectors[1]));
+    end
+
+    // The vectors numbered 2^20 - 1 and 2^20 (0) must be among B's results, or the run is void.
+    wrap_index = (1 << 20) - query_vectors[0];
+    list_rank = wrap_index / WRAP_LENGTH;
+    offset = wrap_index % WRAP_LENGTH;
+    wrap_ids[0] = directory_mem[reference_probed[list_rank]][63:40] + 24'(offset - 1);
+    wrap_ids[1] = directory_mem[reference_probed[list_rank]][63:40] + 24'(offset);
+    found = 0;
+    for (int r = 0; r < query_results[1]; r++) begin
+      if (expected_mem[query_offset[1] + r][47:24] == wrap_ids[0]
+          || expected_mem[query_offset[1] + r][47:24] == wrap_ids[1]) begin
+        found++;
+      end
+    end
+    if (found != 2) fail("the vectors on either side of the wrap are not among the results, test is void");
+    note($sformatf("B's vector %0d is numbered 0 after the wrap, offset %0d of its list at rank %0d", wrap_index,
+                   offset, list_rank));
+    note($sformatf("IDs %06h and %06h, on either side of the wrap, are among the results", wrap_ids[0], wrap_ids[1]));
+    for (int r = 0; r < query_results[1]; r++) begin
+      note($sformatf("expected B result %0d: distance %0d id %06h", r, expected_mem[query_offset[1] + r][23:0],
+                     expected_mem[query_offset[1] + r][47:24]));
+    end
+  endtask
+
+  task automatic report_wrap_progress(longint total);
+    longint next;
+    bit wrapped;
+    next = 0;
+    wrapped = 1'b0;
+    while (!query_done[1]) begin
+      wait_cycles(1000);
+      if (vector_count >= next) begin
+        note($sformatf("%0d of %0d vectors requested, %0d list beats taken, %0d result beats", vector_count, total,
+                       list_beats_taken, query_done[0] ? query_results[0] + result_beat : result_beat));
+        $fflush;
+        next += 131072;
+      end
+      if (!wrapped && vector_count > (1 << 20)) begin
+        wrapped = 1'b1;
+        note("vector numbers wrapped through 2^20 at the fabric's full rate");
+      end
+    end
+  endtask
+
+  task automatic test_lane_wrap();
+    longint total;
+    longint slowest;
+    total = longint'(query_vectors[0]) + longint'(query_vectors[1]);
+
+    // Allow twice the time of the slower of the lanes (6 / LANES cycles a vector) and the port (1.5 cycles)
+    slowest = LANES >= 4 ? 3 : 12 / LANES;
+    cycle_limit = total * slowest + 200000;
+    note($sformatf("LANES = %0d, %0d vectors, watchdog at %0d cycles", LANES, total, cycle_limit));
+    start(20);
+    run_engine();
+    send_query(0);
+    send_query(1);
+    fork
+      wait_results(int'(cycle_limit));
+      report_wrap_progress(total);
+    join
+    final_checks();
+  endtask
+
   // The rate that the lanes and the port allow, less one vector a kilocycle for the edges of the window
   task automatic test_lane_rate(int latency);
     longint window_cycles;
@@ -1874,8 +2152,16 @@ module ivf_slice_tb;
       $finish;
     end
 
+    // Turn the design's own assertions off on request, so that the verdict rests on the ports alone
+    if ($test$plusargs("no_rtl_assertions")) begin
+      $assertoff(0, dut);
+      note("assertions in the design turned off");
+    end
+
     // The fault runs share the case of the bist run, and the lane rate run at latency 450 the workload's.
-    if (test == "lane_rate_workload") begin
+    if (test == "lane_wrap") begin
+      build_wrap_case();
+    end else if (test == "lane_rate_workload") begin
       load_case("workload");
     end else begin
       load_case(test == "bist_fault" ? "bist" : test);
@@ -1893,6 +2179,7 @@ module ivf_slice_tb;
       "protocol": test_protocol();
       "bist": test_bist();
       "bist_fault": test_bist_fault();
+      "lane_wrap": test_lane_wrap();
       "lane_rate": test_lane_rate(20);
       "lane_rate_workload": test_lane_rate(450);
       default: fail({"unknown test ", test});
