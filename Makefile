@@ -79,7 +79,7 @@ BASE_DIR := build/$(DESIGN)
 ECO_TREE := design.json $(RTL_FILES) $(shell find tb model scripts tests -type f -not -path '*/__pycache__/*' | sort)
 
 .PHONY: signoff own-checks all synth floorplan scan pdn ir-floorplan global-place stitch repair place picture routed-picture trial-synth clean FORCE \
-	ci ci-function ci-flow ci-early ci-checks checks latency xcheck scan-shift power-window ir-report integration-figures
+	ci ci-function ci-flow ci-early ci-checks checks latency lanes xcheck scan-shift power-window ir-report integration-figures
 
 all: final views
 
@@ -468,6 +468,10 @@ checks: $(CHECK_DB)
 latency:
 	tb/run_latency.sh
 
+# Wrap and rate runs at 3 and 5 lanes
+lanes:
+	tb/run_lanes.sh
+
 # Peak window of the workload run, which the sign-off power settings name
 power-window:
 	tb/run_power_window.sh
@@ -598,6 +602,8 @@ ci-function:
 	signoff run signoff/$(DESIGN)_eco.toml --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) \
 	    --out build/signoff/ci_eco_function
 	sh $(ECO_SRC)/scripts/vectors_wrap.sh
+	@echo "== wrap and rate runs at 3 and 5 lanes"
+	$(MAKE) lanes
 
 ci-flow: $(BUILD_DIR)/3_2_stitch.odb
 

@@ -867,6 +867,33 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
        bit of that macro. signoff/ivf_slice.toml lists one such run for each of the 12 macros as an extra bench,
        which runs on RTL only.
 
+The bench's ``LANES`` parameter is 4 by default and is passed to the top. tb/run_lanes.sh (``make lanes``) builds
+the bench with ``-GLANES=3`` and ``-GLANES=5`` and runs the three runs below, which the 4-lane sign-off bench does not
+list. Each fails unless every result beat is exact.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Run
+     - Content
+   * - ``lane_wrap``
+     - At 3 and at 5 lanes, vector numbers wrapping through 2\ :sup:`20` at the fabric's full rate (fabric latency
+       20 cycles, ``res_ready`` high). Query A (``NPROBE`` = 1) scans a list of 1,000 vectors, and query B
+       (``NPROBE`` = 16) scans 16 lists of 65,535 vectors that share one base address, so its vector 1,047,576 is
+       numbered 0. Twelve vectors planted around that offset of the shared list score 0 in B's 16th list and are
+       among its results. The bench computes the expected results itself. ``+no_rtl_assertions`` turns the
+       design's assertions off, so that a fault must show at the ports.
+   * - ``lane_rate``
+     - At 3 lanes, three queries back to back of ``NPROBE`` = 8 lists of 250 vectors at fabric latency 20 cycles.
+       Prints ``FIGURE vectors_per_kilocycle`` over the throughput window and ``FIGURE rate_bar``.
+   * - ``lane_rate_workload``
+     - The same measure on the ``workload`` case at fabric latency 450 cycles.
+
+The rate bar is the lower of the lanes' rate, ``LANES``/6 vectors a cycle, and the port's ``1000 V / (1.5 V + 2)``,
+less one vector per kilocycle for the edges of the window. At 3 lanes the lanes give 500 and the port about 666, so
+the bar is 499.
+
 ``result_latency_cycles`` is the largest result latency over every query of the run, and only the ``workload`` and
 ``latency`` runs print it. The latency monitor (tb/run_latency.sh) runs the same two runs with the monitor bound to the
 hooks and prints the largest vector latency. Own scripts cover the scan shift through every chain, a four-state reset

@@ -166,7 +166,7 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/ivf_slice.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the flow through scan stitching after
+It runs `signoff run signoff/ivf_slice.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the runs at 3 and 5 lanes, the flow through scan stitching after
 global placement, `signoff run --early` on the placed database, and the project's own floorplan, scan, bump and Vt
 checks.
 
@@ -179,6 +179,7 @@ checks.
 | `make place` | `build/ivf_slice/3_4_place.odb` and the placed picture |
 | `make trial-synth` | cell counts at `LANES` = 3, 4 and 5 |
 | `make latency` | the latency monitor over the workload and latency runs |
+| `make lanes` | the wrap and rate runs of the bench built at `LANES` = 3 and 5 |
 | `make xcheck` | four-state reset check in Icarus |
 | `make scan-shift` | scan shift through every chain of the placed netlist |
 | `make checks` | own floorplan, scan, bump and Vt checks on a database |
