@@ -97,8 +97,9 @@ document is for 4 lanes.
 Trial synthesis
 ~~~~~~~~~~~~~~~
 
-Trial synthesis counted the cells at ``LANES`` = 3, 4 and 5 with the flow's own synthesis script (record:
-runs/synth_trial.rst). Cells include the macros, and the area is the Liberty area of cells and macros.
+Trial synthesis counted the cells at ``LANES`` = 3, 4 and 5 with the flow's own synthesis script (records:
+runs/synth_trial.rst, and runs/lanes.rst for the 3- and 5-lane rows of the RTL as it stands). Cells include the
+macros, and the area is the Liberty area of cells and macros.
 
 .. list-table::
    :header-rows: 1
@@ -111,7 +112,7 @@ runs/synth_trial.rst). Cells include the macros, and the area is the Liberty are
    * - 3
      - 126,175
      - 31,259
-     - 35,600
+     - 35,602
      - 318 x 212
    * - 4
      - 131,044
@@ -121,7 +122,7 @@ runs/synth_trial.rst). Cells include the macros, and the area is the Liberty are
    * - 5
      - 138,302
      - 28,333
-     - 41,500
+     - 41,538
      - 343 x 229
 
 The count at 4 lanes, 131,044, is 2.5 times the estimate of 52,000, so the planned size is corrected to it: the block

@@ -270,6 +270,25 @@ puts "eco_repair: [llength $sized] slow drivers on output port paths strengthene
 if {[llength $left_slow]} {
     puts "eco_repair: slow cells on output port paths left: $left_slow"
 }
+
+# Give the ECO's ports the block's output buffer
+# The read data bits that the ECO drives kept release 1.0's BUFx2 at their pins, where every other output has the
+# BUFx4 of the placement stage's port buffering. Behind a BUFx2 the timing model's clock-to-output read 24 and 26 ps
+# above the database's (cfg_rdata[25] in run E1, cfg_rdata[27] in run E2), behind a BUFx4 at most 15.6 ps (run D).
+# Constant outputs have no arc and keep theirs.
+set port_buffers {}
+foreach port [get_ports -filter "direction==output"] {
+    set net [[$block findBTerm [get_full_name $port]] getNet]
+    if {$net eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set inst [$driver getInst]
+    if {![regexp {^BUFx2_ASAP7_75t_(R|L|SL)$} [[$inst getMaster] getName] -> vt]} continue
+    if {![llength [find_timing_paths -path_delay max -scenes SS -to $port]]} continue
+    $inst swapMaster [[ord::get_db] findMaster BUFx4_ASAP7_75t_$vt]
+    lappend port_buffers "[$inst getName] ([get_full_name $port])"
+}
+puts "eco_repair: [llength $port_buffers] port drivers taken from BUFx2 to BUFx4: $port_buffers"
 # A swap drops its cell's nets' parasitics in the session (flow/eco.tcl), and the nets are unchanged, so the
 # extraction is read again.
 foreach corner {SS FF} {

@@ -1,0 +1,83 @@
+Three and five lanes: the vector number wrap and the three-lane rate
+====================================================================
+
+``LANES`` is legal from 3 to 5, and the requirements accept 3 to 5 lanes at ``LANES``/6 vectors a cycle. Until this
+record the bench ran only the 4-lane block. Two faults showed at 3 lanes, and the first also at 5. The 4-lane
+netlist did not change with their mends.
+
+The wrap
+--------
+
+Vector numbers are 20 bits wide and wrap at 2\ :sup:`20`, which is not a multiple of 3 or 5. At the wrap the fill
+router (``next_lane``) and the candidate merge (``turn``) went back to lane 0 after vector 2\ :sup:`20` - 1, and each
+lane restarted at its own number, while the prefetcher's ring credits counted on in turn. Vector 2\ :sup:`20` - 1
+falls in lane 0 at both counts, so lane 0 took two vectors within three beats while its two-vector fill buffer still
+held the one before. Run ``lane_wrap`` of the bench (``make lanes``) scans 1,049,560 vectors at the fabric's full
+rate and plants distance-0 vectors on both sides of the wrap. On the RTL of ``f490b5e``:
+
+.. code-block:: text
+
+   LANES=3: query 1 (tag 5a01) result 7: expected distance 0 id 19fc26 ... seen distance 0 id 19fc28   (cycle 2,989,583)
+   LANES=5: the same line                                                                              (cycle 1,579,255)
+   with the design's assertions on, fill_overrun in lane 0 at 2,986,292 ns (3 lanes) and 1,577,754 ns (5 lanes)
+
+ID ``19fc26`` belongs to the vector numbered 2\ :sup:`20` - 1. The mend keeps the lanes in turn across the wrap in
+every unit: the router and the merge count the lane on without a restart, and a lane's next vector number is its last
+plus ``LANES`` modulo 2\ :sup:`20` (units.rst states the rule). At 4 lanes the router and the merge keep their
+laid-out logic in a generate branch, because even removing the constant wrap term changed the synthesized netlist.
+
+The three-lane rate
+-------------------
+
+At the full fabric rate a lane of three receives 4/3 words a cycle, more than the one ring write a cycle that a
+reading lane leaves its two banks. The fill throttle let a lane start a vector only once its fill buffer was empty,
+so each lane waited about 2.5 cycles a vector. Run ``lane_rate`` (lists of 250 vectors, ``NPROBE`` = 8, three queries
+back to back, fabric latency 20) measured the second query's 3,000 list beats over 5,653 cycles, 353.8 vectors per
+kilocycle, and ``lane_rate_workload`` (the workload case at fabric latency 450) 353.2, against a bar of 499.
+
+At 3 lanes the fill buffer now holds six vectors, written oldest first, and a lane starts a vector only while two
+sets are free. A lane's vectors are 18 words apart in the list data, so at most two of them begin to arrive during a
+vector's six reads, each into a set that was free at its start. While a lane holds back, both banks write every cycle.
+A register points at the oldest set, and each bank writes that set or the next, which left 296.6 ps of slack into the
+banks in synthesis (a search over all six sets left 127.7). The 4- and 5-lane fill path is unchanged. A new assertion,
+``set_overrun``, checks that a set takes a vector's first word only once the vector before it is written.
+
+Scratch benches at 3 lanes on the mend gave, in the throughput window of the workload case at fabric latencies 8, 20,
+50, 100, 200, 300, 400 and 450 cycles, 500.5, 500.5, 500.1, 500.5, 500.5, 500.4, 500.5 and 500.4 vectors per
+kilocycle, and the 250-vector case's second query 3,987 cycles. At 5 lanes the workload gave 666.4.
+
+Checks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Check
+     - Result
+   * - ``make lanes`` on the merged tree
+     - ``LANES PASS``: ``lane_rate`` 501.6 and ``lane_rate_workload`` 500.4 vectors per kilocycle against 499 at 3
+       lanes, ``lane_wrap`` passes at 3 lanes (66 s) and at 5 lanes (56 s) with every result beat matching; the
+       two bench builds took about 25 minutes on 4 threads beside a layout run
+   * - 4-lane bench through the sign-off command (``--only bench``) on the mend
+     - 15 of 15 items pass, 666.4 vectors per kilocycle, result latency 21
+   * - ``LANES`` = 4 synthesis of the merged tree with ``flow/synth.tcl``
+     - byte-identical to the layout build's ``1_synth.v`` of ``f490b5e``, for release 1.0 and for the tree patched
+       with ``eco/vectors.patch`` (release 1.1), so the laid-out block and the ECO are those of the mended RTL
+   * - ``eco/vectors.patch`` on the merged tree
+     - applies without fuzz
+   * - ``make trial-synth`` at 3 and 5 lanes
+     - 3 lanes 126,175 cells, 31,259 flops, 35,602 um2 (before 105,679, 21,879, 31,566); 5 lanes 138,302 cells,
+       28,333 flops, 41,538 um2 (before 139,057, 28,373, 41,614; the 40 flops were the vector counters that the
+       router and the merge no longer keep)
+
+Not done or open:
+
+- A property check of the real fill router and fill buffer with the start rule, under any pattern of list beats and
+  refused starts, proved ``fill_overrun``, ``set_overrun`` and ``bank_conflict`` unbounded (abc pdr) for the
+  six-set buffer before its oldest-set pointer. For the committed version the unbounded proof did not finish in 25
+  minutes, and only a bounded check to depth 52 passed. With two sets and no start rule the same harness fails at
+  step 29. The harness and the scratch benches are not in the repository.
+- The six sets add about 3,100 flops a lane, so a 3-lane block now has more flops than the 4-lane one and saves only
+  about 5% of the area. Its timing was read at synthesis only (ideal clocks, no wires), and no 3-lane layout exists.
+- The six-set fill has had no design review of its own (doc/design_review.rst).
+- The two bench builds take 13 to 15 minutes each on 2 threads, which CI pays on every landing.
