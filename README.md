@@ -76,7 +76,12 @@ clock_report: PASS
 
 ## Status
 
-RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). No RTL change followed it.
+RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). The only RTL change after it mends two faults at
+`LANES` = 3 and 5 (runs/lanes.rst): the lanes now take vectors in turn across the vector number wrap, and at 3 lanes a
+six-vector fill buffer keeps every lane reading at the full fabric rate (500.4 vectors per kilocycle, was 353.2).
+`make lanes` runs both at 3 and 5 lanes and passes. The 4-lane netlist is unchanged: `LANES` = 4 synthesis of the
+mended RTL is byte-identical to that of the laid-out RTL, for release 1.0 and for the tree patched with
+`eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended RTL.
 
 Closed in run D: setup and hold in both modes at SS, TT and FF, slew and capacitance, the reset pin's bound, the
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation with BIST, power, IR drop and
@@ -118,14 +123,14 @@ round) are mended: the renewed `views/1.1` and the table from the repair round's
 stays, since the figures it wrote come from a failing run and are not committed.
 
 The earlier builds' history (the DRT-1231 stops, run E1's misses, the repair round's first runs) is in
-runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's last whole sign-off run, ended `SIGNOFF FAIL`: hold at FF
+runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's whole sign-off run before run E2, ended `SIGNOFF FAIL`: hold at FF
 -4.3 ps on five fabric input paths (release 1.0: +0.3 ps), slew on 31 pins at SS up to 0.354 ns against 0.32, the
 missing 1.1 record row and its first frozen list; its own checks failed the timing model of `cfg_rdata[25]` (24 ps
 above the database at SS, limit 20) and the scan balance (chain 13 at 1,722 flops against 1,664 to 1,670, limit
 17), which the fifth build's patch and repair round address. `signoff run --release` has not been run on the ECO. The
 register is specified in the interface document; release 1.0 reads 0 at its index. `make signoff` runs release 1.0
-and then the ECO. CI also runs the ECO's function checks and the wrap simulation, which takes it further past its
-20-minute aim.
+and then the ECO. CI also runs the ECO's function checks and the wrap simulation, and `make lanes`, whose two bench
+builds take about 25 minutes on 4 threads, which takes it further past its 20-minute aim.
 
 Weaknesses that stay open although nothing fails:
 
@@ -146,6 +151,9 @@ Weaknesses that stay open although nothing fails:
   detailed route (`make round1`) was not run, since the ECO's routes needed the machine's memory. The default round
   needs no routing, so a miss that only buffers can mend would need that round.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
+- The six-vector fill buffer of a 3-lane block was checked by simulation and a bounded proof to depth 52 only (its
+  unbounded proof did not finish), its timing was read at synthesis only, no 3-lane block was laid out, and it has
+  had no design review of its own. It makes a 3-lane block hold more flops than the 4-lane one (runs/lanes.rst).
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
 any synthesis, and 4 lanes are the fewest that meet the throughput. The four lanes hold about half of the cells,
@@ -166,9 +174,9 @@ The test command, which `.ci/run` calls:
 
     make ci
 
-It runs `signoff run signoff/ivf_slice.toml --only lock,design,bench,coverage,mutants`, the four-state reset check, the runs at 3 and 5 lanes, the flow through scan stitching after
-global placement, `signoff run --early` on the placed database, and the project's own floorplan, scan, bump and Vt
-checks.
+It runs `signoff run signoff/ivf_slice.toml --only lock,design,bench,coverage,mutants`, the four-state reset check,
+the runs at 3 and 5 lanes, the flow through scan stitching after global placement, `signoff run --early` on the placed
+database, and the project's own floorplan, scan, bump and Vt checks.
 
 ## Building
 
