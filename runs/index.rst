@@ -448,3 +448,13 @@ what followed.
      - 0 (drc passes)
      - \-
      - eco_vectors.rst
+   * - Release 1.0, sixth build (``make final`` from an empty folder)
+     - ``f490b5e``
+     - final database and GDS, route clean after 5,737 s (passes 31,170, 3,413, 1,842, 38, 0; peak 47,345 MB)
+     - +1.0
+     - 0
+     - +0.2 at FF
+     - 0
+     - 0
+     - \-
+     - eco_vectors.rst
