@@ -458,3 +458,24 @@ what followed.
      - 0
      - \-
      - eco_vectors.rst
+   * - Release 1.1 ECO, sixth build: patch, global route and detailed route
+     - ``b9400fd``
+     - 9,799 nets routed clean in one call after 5,073 s (passes 31,338, 1,606, 686, 12, 2, 2, 0; peak 47,513 MB)
+     - +11.8 (global route, before the new wires)
+     - 0
+     - +9.0 at FF (global route)
+     - 0
+     - 0
+     - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, sixth build: repair round with BUFx4 port drivers
+     - ``083377a``
+     - 20 port drivers to BUFx4, 55 drivers strengthened, 179 hold buffers on 119 endpoints; 4,392 nets to route;
+       its route was running at the end of the session
+     - +8.3 (before the new wires)
+     - 0
+     - +4.8 at FF (before the new wires)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst

@@ -122,6 +122,18 @@ round) are mended: the renewed `views/1.1` and the table from the repair round's
 `electrical` and `record` failures were pending rows that nothing failed under: the first is removed, and the second
 stays, since the figures it wrote come from a failing run and are not committed.
 
+Two changes answer run E2's misses and stand in the ECO's flow from commit `083377a`, not yet carried to a sign-off
+run. The ECO's last stage (`5_3_eco`) is now the block's own round of threshold swaps, run on the repair round's
+routed database (`7_5_route.odb`) without routing, which mends misses of a few picoseconds and the SRAM leads; tried
+by hand on the ECO's routed database before its repair round, it took hold at FF from -2.8 to +0.9 ps with nine swaps
+and brought two SRAM leads of 73.2 and 64.7 ps back to at most 61.7 ps. The repair round also gives the 20 read data
+bits that the ECO drives the BUFx4 port driver of every other output, in place of release 1.0's BUFx2, behind which
+the timing model's clock-to-output read 24 to 26 ps above the database. The sixth build (runs/eco_vectors.rst) rebuilt
+release 1.0 from an empty folder with run D's figures and the ECO through its repair round with the fifth build's
+figures (its detailed route clean in one call, 5,073 s); the repair round's route was running at the end of the
+session, so no database, views or sign-off run of these changes exists yet. `views/1.1` and
+doc/integration_1_1.rst stay those of the fifth build and run E2.
+
 The earlier builds' history (the DRT-1231 stops, run E1's misses, the repair round's first runs) is in
 runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's whole sign-off run before run E2, ended `SIGNOFF FAIL`: hold at FF
 -4.3 ps on five fabric input paths (release 1.0: +0.3 ps), slew on 31 pins at SS up to 0.354 ns against 0.32, the
