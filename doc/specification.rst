@@ -883,9 +883,10 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
        bit of that macro. signoff/ivf_slice.toml lists one such run for each of the 12 macros as an extra bench,
        which runs on RTL only.
 
-The bench's ``LANES`` parameter is 4 by default and is passed to the top. tb/run_lanes.sh (``make lanes``) builds
-the bench with ``-GLANES=3`` and ``-GLANES=5`` and runs the three runs below, which the 4-lane sign-off bench does not
-list. Each fails unless every result beat is exact.
+The bench's ``LANES`` parameter is 4 by default. The bench instantiates the top with its own parameters, as the
+sign-off command requires, so tb/run_lanes.sh (``make lanes``) builds a copy that passes ``LANES`` to the top, with
+``-GLANES=3`` and ``-GLANES=5``, and runs the three runs below, which the 4-lane sign-off bench does not list. Each
+fails unless every result beat is exact.
 
 .. list-table::
    :header-rows: 1

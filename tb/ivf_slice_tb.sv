@@ -58,7 +58,7 @@ module ivf_slice_tb;
   logic [15:0] scan_in = '0;
   logic [15:0] scan_out;
 
-  ivf_slice #(.LANES(LANES)) dut (
+  ivf_slice dut (
     .clk_core(clk_core),
     .clk_cfg(clk_cfg),
     .rst_core_n(rst_core_n),

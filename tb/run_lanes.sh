@@ -19,9 +19,18 @@ build_bench() {
   fi
   echo "building the bench with LANES=$1 in $build"
   rm -f "$build/bench"
+
+  # Pass the bench's LANES to the top in a copy of the bench
+  # The signed-off bench instantiates the top with its own parameters, as sign-off requires.
+  sed 's/^  ivf_slice dut (/  ivf_slice #(.LANES(LANES)) dut (/' tb/ivf_slice_tb.sv > "$build/ivf_slice_tb.sv"
+  if ! grep -q '^  ivf_slice #(.LANES(LANES)) dut (' "$build/ivf_slice_tb.sv"; then
+    echo "LANES FAIL: no instance of the top to pass LANES to in tb/ivf_slice_tb.sv"
+    return 1
+  fi
+  files=$(echo "$bench" | sed "s|tb/ivf_slice_tb.sv|$build/ivf_slice_tb.sv|")
   if ! verilator --binary --timing --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style -Wno-UNOPTFLAT \
       -Wno-TIMESCALEMOD -Wno-SPECIFYIGN --x-initial unique --x-assign unique -j "$jobs" --Mdir "$build" \
-      --top-module ivf_slice_tb -GLANES="$1" -o bench $rtl -v "$cells" $bench > "$build/build.log" 2>&1; then
+      --top-module ivf_slice_tb -GLANES="$1" -o bench $rtl -v "$cells" $files > "$build/build.log" 2>&1; then
     grep -E "%Error" "$build/build.log" | head -20
     echo "LANES FAIL: build with LANES=$1 failed, see $build/build.log"
     return 1
