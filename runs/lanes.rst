@@ -58,8 +58,13 @@ Checks
      - ``LANES PASS``: ``lane_rate`` 501.6 and ``lane_rate_workload`` 500.4 vectors per kilocycle against 499 at 3
        lanes, ``lane_wrap`` passes at 3 lanes (66 s) and at 5 lanes (56 s) with every result beat matching; the
        two bench builds took about 25 minutes on 4 threads beside a layout run
-   * - 4-lane bench through the sign-off command (``--only bench``) on the mend
-     - 15 of 15 items pass, 666.4 vectors per kilocycle, result latency 21
+   * - ``signoff run --only lock,design,bench`` on the merged tree
+     - ``design`` failed (``bench/parameters``: the bench passed its ``LANES`` to the top). The signed-off bench now
+       instantiates the top as it is and tb/run_lanes.sh passes ``LANES`` in a copy of the bench. Then lock, design
+       (14 of 14) and bench (15 of 15, 666.4 vectors per kilocycle, result latency 21) pass
+   * - ``signoff run --only mutants -j 3`` on the merged tree
+     - passes: 100% of all mutants and 95% of the control mutants caught by the design's own bench, one control
+       survivor in ``run_fifo.sv``'s entry gate (625 s)
    * - ``LANES`` = 4 synthesis of the merged tree with ``flow/synth.tcl``
      - byte-identical to the layout build's ``1_synth.v`` of ``f490b5e``, for release 1.0 and for the tree patched
        with ``eco/vectors.patch`` (release 1.1), so the laid-out block and the ECO are those of the mended RTL
