@@ -57,7 +57,8 @@ Checks
    * - ``make lanes`` on the merged tree
      - ``LANES PASS``: ``lane_rate`` 501.6 and ``lane_rate_workload`` 500.4 vectors per kilocycle against 499 at 3
        lanes, ``lane_wrap`` passes at 3 lanes (66 s) and at 5 lanes (56 s) with every result beat matching; the
-       two bench builds took about 25 minutes on 4 threads beside a layout run
+       two bench builds took about 25 minutes on 4 threads beside a layout run. After the bench change below it
+       passed again with the same figures (``lane_wrap`` 63 s at 3 lanes)
    * - ``signoff run --only lock,design,bench`` on the merged tree
      - ``design`` failed (``bench/parameters``: the bench passed its ``LANES`` to the top). The signed-off bench now
        instantiates the top as it is and tb/run_lanes.sh passes ``LANES`` in a copy of the bench. Then lock, design
