@@ -90,9 +90,9 @@ clock gates and synchronizers are used only through their wrappers (``sram_256x2
 ``sram_256x64`` with the BIST multiplexer, ``clock_gate``, ``sync_2ff``, ``reset_sync``).
 
 ``LANES`` is a parameter of the top. A lane scores one vector every six cycles, so ``LANES`` lanes take ``LANES``/6
-vectors a cycle, of which the channel supplies at most two in three. Three lanes give half a vector a cycle, which is
-below the requirement, and five lanes need 14 macros for no gain in rate, so 4 lanes are planned. Every figure in this
-document is for 4 lanes.
+vectors a cycle, of which the channel supplies at most two in three. Three lanes give half a vector a cycle at a
+constant fabric latency and less when it varies, which is below the requirement, and five lanes need 14 macros for no
+gain in rate, so 4 lanes are planned. Every figure in this document is for 4 lanes unless it names another count.
 
 Trial synthesis
 ~~~~~~~~~~~~~~~
@@ -219,15 +219,17 @@ from its fill buffer when it is not yet in its bank. A lane then starts by cycle
 it was idle or busy.
 
 At three lanes each lane receives 4/3 words a cycle while the fabric runs at the full rate, more than the one write a
-cycle that a reading lane leaves the fill. A lane of three therefore has a fill buffer of six vectors instead of two,
-and it keeps reading every cycle through a burst while the buffer takes up the surplus. The fill writes the surplus in
-the gaps between bursts, which the ring credits leave once the rings are full. A lane of three starts a vector only
-while at least two of its six sets are free, where a partly filled set counts as taken. The fill writes the oldest set
-first, so sets free in order. A lane's vectors lie 18 words apart in the list data, so their first words arrive at
-least four cycles apart, and at most two of them arrive during the six reads of a vector, each into a set that was free
-at the start. While a lane holds back, both banks are written every cycle and the oldest set is written within three
-cycles, sooner than the next vector can arrive. No traffic on the west port can therefore overrun the buffer. At four
-and five lanes a lane receives at most one word a cycle, and the fill buffer keeps two sets.
+cycle that a reading lane leaves the fill. A lane of three therefore has a fill buffer of six vectors instead of two.
+At a constant fabric latency the ring credits space the responses, so the buffer takes up the surplus of each burst
+and the lanes read every cycle. When the latency varies from request to request, the responses bunch into longer
+stretches at the full rate, the lanes wait for free sets, and the rate falls (about 489 vectors per kilocycle with
+latencies spread over 1 to 30 cycles, 442 over 1 to 450). A lane of three starts a vector only while at least two of
+its six sets are free, where a partly filled set counts as taken. The fill writes the oldest set first, so sets free
+in order. A lane's vectors lie 18 words apart in the list data, so their first words arrive at least four cycles
+apart, and at most two of them arrive during the six reads of a vector, each into a set that was free at the start.
+While a lane holds back, both banks are written every cycle and the oldest set is written within three cycles, sooner
+than the next vector can arrive. No traffic on the west port can therefore overrun the buffer. At four and five lanes
+a lane receives at most one word a cycle, and the fill buffer keeps two sets.
 
 The lane forms 16 differences of 10 bits, squares and sums them, and accumulates the six partial sums into the 24-bit
 distance. The residual of run ``s`` is formed into buffer ``s mod 2`` once run ``s-2`` has passed every lane, and a
@@ -298,8 +300,8 @@ Flow control
 The fabric port is shared, so no beat may wait behind one that the block cannot take. List beats are never stalled,
 because the prefetcher requests only as many vectors as the lane rings have free slots, counting those in flight. The
 holding register takes a whole query (two beats) at the full rate, so ``fab_in_ready`` is low only during a core reset
-and while back-to-back table rows are forwarded east. Table rows are taken only while ``RUN`` is 0, the engine is idle
-and BIST is not running.
+and around table rows, as the interface's List requests section gives. Table rows are taken only while ``RUN`` is 0,
+the engine is idle and BIST is not running.
 
 The fabric holds three query credits after a core reset. A query slot frees once the prefetcher has read the query's
 last directory entry, the residuals of all its non-empty clusters have been formed and its query descriptor has been

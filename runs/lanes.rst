@@ -46,6 +46,39 @@ Scratch benches at 3 lanes on the mend gave, in the throughput window of the wor
 50, 100, 200, 300, 400 and 450 cycles, 500.5, 500.5, 500.1, 500.5, 500.5, 500.4, 500.5 and 500.4 vectors per
 kilocycle, and the 250-vector case's second query 3,987 cycles. At 5 lanes the workload gave 666.4.
 
+The three-lane rate at a varying fabric latency
+-----------------------------------------------
+
+The rate above holds at a constant fabric latency. A scratch copy of the bench, built at ``LANES`` = 3 from commit
+``54140da``, drew each request's latency (from its transfer to the earliest edge its first beat may come) uniformly
+from a range: the fabric model's ``response.due = cycle + fabric_latency`` became ``cycle + min +
+$urandom_range(max - min)``, with the bounds as plusargs, and the responses stay in request order at one beat a
+cycle. Run ``lane_rate_workload`` (the workload case: lists of 250 vectors, ``NPROBE`` = 12, six queries back to back,
+``res_ready`` high) with Verilator seeds 1, 2 and 3 gave, in its throughput window:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Latency of each request (cycles)
+     - Vectors per kilocycle (seeds 1, 2, 3)
+   * - constant 450 (the committed run)
+     - 500.4, 500.4, 500.4
+   * - 400 to 450
+     - 478.7, 481.1, 481.4
+   * - 1 to 30
+     - 489.8, 488.1, 488.4
+   * - 1 to 100
+     - 463.4, 463.5, 466.5
+   * - 1 to 450
+     - 441.7, 442.4, 441.0
+
+Every run but the constant one fails its bar of 499. With varying latency the in-order responses bunch into stretches
+at the full rate that are longer than six sets take up, while a reading lane writes one word a cycle against the 4/3
+that arrive, so the lanes wait on the start rule. The requirement's throughput is that of the sustained workload at
+the specification's constant latency, where three lanes give 500.4; the specification (Lanes) states the condition.
+No committed test draws the latency at random, and the share of cycles that the lanes wait on the start rule was not
+measured here. The design is unchanged.
+
 Checks
 ------
 
@@ -88,3 +121,5 @@ Not done or open:
   about 5% of the area. Its timing was read at synthesis only (ideal clocks, no wires), and no 3-lane layout exists.
 - The six-set fill has had no design review of its own (doc/design_review.rst).
 - The two bench builds take 13 to 15 minutes each on 2 threads, which CI pays on every landing.
+- At 3 lanes the rate falls below the bar of 499 when the fabric latency varies from request to request (441.0 to
+  489.8 vectors per kilocycle in the scratch runs above); no committed test covers a varying latency.

@@ -78,7 +78,9 @@ clock_report: PASS
 
 RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). The only RTL change after it mends two faults at
 `LANES` = 3 and 5 (runs/lanes.rst): the lanes now take vectors in turn across the vector number wrap, and at 3 lanes a
-six-vector fill buffer keeps every lane reading at the full fabric rate (500.4 vectors per kilocycle, was 353.2).
+six-vector fill buffer keeps every lane reading at the full fabric rate at a constant fabric latency (500.4 vectors per
+kilocycle at 450 cycles, was 353.2); when the latency varies from request to request the rate falls (specification,
+Lanes).
 `make lanes` runs both at 3 and 5 lanes and passes. The 4-lane netlist is unchanged: `LANES` = 4 synthesis of the
 mended RTL is byte-identical to that of the laid-out RTL, for release 1.0 and for the tree patched with
 `eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended RTL.
