@@ -470,12 +470,43 @@ what followed.
      - eco_vectors.rst
    * - Release 1.1 ECO, sixth build: repair round with BUFx4 port drivers
      - ``083377a``
-     - 20 port drivers to BUFx4, 55 drivers strengthened, 179 hold buffers on 119 endpoints; 4,392 nets to route;
-       its route was running at the end of the session
+     - 20 port drivers to BUFx4, 55 drivers strengthened, 179 hold buffers on 119 endpoints; 4,392 nets to route
      - +8.3 (before the new wires)
      - 0
      - +4.8 at FF (before the new wires)
      - \-
      - \-
      - \-
+     - eco_vectors.rst
+   * - Release 1.1 ECO, sixth build: repair route, threshold swaps, final database and views (``make eco-final``)
+     - ``54140da``
+     - route clean in one call after 4,283 s (passes 21,275, 917, 380, 0; peak 47,802 MB); 12 threshold swaps in
+       748 s (3 SRAM leads, 9 setup, 1 hold); final database, GDS and views
+     - +5.4 (before the swaps: -7.7)
+     - 0
+     - +1.0 at FF (before the swaps: -0.4)
+     - \-
+     - \-
+     - \-
+     - eco_vectors.rst
+   * - Run E3: whole sign-off run of the sixth build's ECO (``make eco-signoff RECORD=1``)
+     - ``86da804``
+     - ``SIGNOFF PASS``: 30 pass; antenna, levels, faults and record not applicable; routing, the last check, ended
+       at 3,759 s. A first start on ``13f0174`` was stopped once ``slack`` failed on its stale pending row alone
+     - +5.4 at SS
+     - 0
+     - +1.2 at FF
+     - \-
+     - 0 (drc passes)
+     - 21,913.7 (cells)
+     - eco_vectors.rst
+   * - Release 1.1 release run (``signoff run signoff/ivf_slice_eco.toml --release``)
+     - ``ef2cf7a``
+     - ``SIGNOFF PASS``: 32 pass (faults 6 of 6, record 19 of 19); antenna and levels not applicable; 75 minutes
+     - +5.4 at SS
+     - 0
+     - +1.2 at FF
+     - \-
+     - 0 (drc passes)
+     - 21,913.7 (cells)
      - eco_vectors.rst

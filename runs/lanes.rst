@@ -115,7 +115,9 @@ Not done or open:
   refused starts, proved ``fill_overrun``, ``set_overrun`` and ``bank_conflict`` unbounded (abc pdr) for the
   six-set buffer before its oldest-set pointer. For the committed version the unbounded proof did not finish, in 25
   minutes nor in a second run of 90 minutes on the merged tree, so it is undecided, and only a bounded check to depth
-  52 passed. With two sets and no start rule the same harness fails at
+  52 passed. A third run on commit ``54140da``, with the lane's ring occupancy as a free input in place of the
+  credit-bounded counter (more behaviours, fewer state bits), stopped undecided at its 4,000 s time-out (abc pdr at
+  frame 62). With two sets and no start rule the same harness fails at
   step 29. The harness and the scratch benches are not in the repository.
 - The six sets add about 3,100 flops a lane, so a 3-lane block now has more flops than the 4-lane one and saves only
   about 5% of the area. Its timing was read at synthesis only (ideal clocks, no wires), and no 3-lane layout exists.

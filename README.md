@@ -14,7 +14,7 @@ middle band. The placed picture is `doc/placed.png`.
 
 ## Targets and results
 
-Release 1.0 (commit `4c28b6e`, below). Run D, `make signoff RECORD=1` on commit `9e10ee2` from a build folder that
+Release 1.0 (commit `4c28b6e`, below; release 1.1 is under Status). Run D, `make signoff RECORD=1` on commit `9e10ee2` from a build folder that
 began empty, gives `SIGNOFF PASS` for `ivf_slice`: 29 checks pass, and `frozen`, `antenna`, `levels`, `faults` and `record` have nothing to judge. The
 sign-off took about 40 minutes with `-j 8` (the routing check, the last to end, at 2,154 s), the own checks after it about 30.
 The third flow pass that built it rebuilt the block from synthesis with the floorplan, grid and placement of pass 2,
@@ -89,10 +89,7 @@ Closed in run D: setup and hold in both modes at SS, TT and FF, slew and capacit
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation with BIST, power, IR drop and
 the die area, by the sign-off command; and the own checks listed above.
 
-`signoff/pending` holds no row of release 1.0: no check of its sign-off and no own check fails. It lists release
-1.1's misses: setup and hold in run E2 (`ivf_slice_eco:slack`), the missing 1.1 record row, and the own checks'
-timing model (`cfg_rdata[27]` 26.3 ps over the database at SS, limit 20, run E2's own checks). The scan balance
-passes since the patch spreads the new flops over six chains (1,664 to 1,680 flops, limit 17).
+`signoff/pending` holds no row: no check of either release's sign-off and no own check fails.
 
 **Release 1.0 is commit `4c28b6e`.** `signoff run signoff/ivf_slice.toml --release` on run D's build gives
 `SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels`, with `faults` (the six own checks seen
@@ -101,58 +98,52 @@ failing on their bad inputs) and `record` (19 figures against `runs/signoff.csv`
 two differ only in documents and in `signoff/pending`, whose last row, the project's own clock report row, was
 removed once that check passed. The views, the final database and every flow input are those of run D.
 
-Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is built but not signed off.
+Release 1.1 (the `VECTORS` register by functional ECO on the release 1.0 database) is signed off by run E3:
+`make eco-signoff RECORD=1` on commit `86da804` gives `SIGNOFF PASS ivf_slice_eco: 30 passed; not applicable:
+antenna, levels, faults, record`, in about 63 minutes with `-j 8` (routing, the last check, at 3,759 s). Its figures,
+written to `runs/signoff.csv` by that run: setup +5.4 ps at SS and hold +1.2 ps at FF (sign-off `slack`, both modes),
+clock skew 45.8 ps, port skew 24.5 ps and clock slew 31.7 ps (`clocks`), slew and capacitance within limits at every
+corner (`electrical`), routing, DRC and LVS clean, 120.4 mW at TT and 1.33% static drop (`power`, `ir`), 100% of
+all and 95% of control mutants caught, and the frozen release 1.0 cells, pins and outline kept (`frozen`, 52 start
+cells listed as the ECO's). The own checks after it pass: the floorplan and scan check (21 items, chains 0 to 14 at
+1,664 to 1,680 flops), the bumps, the Vt mix (SLVT 16.9% of 147,441 cells), the four-state reset check (0 unknown
+samples in 578 cycles), the scan shift (16 chains, 0 wrong), the vector latency (16 cycles against 20), the pin map
+(764 pins, 59 bumps) and the timing model (largest difference 15.3 ps at SS and 7.2 ps at FF, limit 20), the power window (3,700 to
+7,800 ns), the `VECTORS` wrap simulation and the clock report, whose SRAM leads at SS are 43.2 to 56.4 ps.
+The integration notes of release 1.1 (doc/integration_1_1.rst) take their tables from run E3.
+
 `make eco-final` applies `eco/vectors.patch` to a copy of the tree, synthesizes it with the 1.0 settings, copies the
 changed cones into the 1.0 database (`flow/eco_patch.tcl`: 568 cells added, 120 removed, the 52 new `clk_core` scan
-flops spread over six chains), places, repairs and routes the change globally (`flow/eco_groute.tcl`: 933 changed
-cells, 9,799 nets to route) and in detail (`flow/eco_droute.tcl`), repairs slew and hold on the extracted wires and
-routes that change (`flow/eco_repair.tcl`), then builds the final database and the views (`views/1.1`). In the fifth
-build (runs/eco_vectors.rst) the ECO's detailed route completed clean in its first router call for the first time
-(0 violations, no DRT-1231, 4,397 s, peak 47.8 GB): the stored wires that broke on a pin across a gcell line, the
-cause of DRT-1231, are taken up with the change (`flow/eco_split_pins.tcl`). The router still routes the whole block
-again from the guides, so each ECO route takes as long and as much memory as the block's own. The repair round then
-found hold at FF at -2.7 ps and 69 slew misses on the routed ECO, strengthened 55 output-path drivers and added 179
-hold buffers on 119 endpoints (4,370 nets to route). Its detailed route was
-clean in its first call too (passes 21,199, 941, 393, 0; 4,501 s, peak 47.8 GB), so the repaired ECO exists for the
-first time. The ECO's whole sign-off run on it (run E2, commit `e8d2abe`, runs/eco_vectors.rst) ends
-`SIGNOFF FAIL`: 26 checks pass, among them `equiv`, `bench`, `gatesim`, `routing`, `drc`, `lvs`, `ir` and the ECO's
-goals, and slew and capacitance pass at every corner (run E1: 31 slew misses). It misses `slack` by a few picoseconds on single paths: setup at SS -7.7 ps on one SRAM write data input
-and hold at FF -0.2 ps on one fabric input (run E1: -4.3 ps on five), so the 8 ps of hold margin aimed at is not
-kept. The ECO has no threshold-swap pass after its last route yet, which is how the block's own round mends misses of
-this size. Run E2's `rebuilt` and `frozen` failures (run E1's views, and a frozen table taken before the repair
-round) are mended: the renewed `views/1.1` and the table from the repair round's database pass `--only` runs. Its
-`electrical` and `record` failures were pending rows that nothing failed under: the first is removed, and the second
-stays, since the figures it wrote come from a failing run and are not committed.
+flops spread over six chains), places, repairs and routes the change globally (`flow/eco_groute.tcl`) and in detail
+(`flow/eco_droute.tcl`), repairs slew and hold on the extracted wires and routes that change (`flow/eco_repair.tcl`,
+which also gives the 20 new read data outputs the BUFx4 port driver of every other output), swaps threshold flavors
+on the routed database without routing (stage `5_3_eco`: 12 cells, 3 of them SRAM clock buffers, took setup at SS
+from -7.7 to +5.4 ps and hold at FF from -0.4 to +1.0 ps), then builds the final database and the views
+(`views/1.1`). In the sixth build (runs/eco_vectors.rst) both detailed routes were clean in their first router call
+(5,073 s and 4,283 s, peak 47.8 GB). The router still routes the whole block again from the guides, so each ECO route
+takes as long and as much memory as the block's own. The earlier builds' history (the DRT-1231 stops, runs E1 and
+E2 and their misses) is in runs/eco_vectors.rst. The register is specified in the interface document; release 1.0
+reads 0 at its index. `make signoff` runs release 1.0 and then the ECO. CI also runs the ECO's function checks and
+the wrap simulation, and `make lanes`, whose two bench builds take about 25 minutes on 4 threads, which takes it
+further past its 20-minute aim.
 
-Two changes answer run E2's misses and stand in the ECO's flow from commit `083377a`, not yet carried to a sign-off
-run. The ECO's last stage (`5_3_eco`) is now the block's own round of threshold swaps, run on the repair round's
-routed database (`7_5_route.odb`) without routing, which mends misses of a few picoseconds and the SRAM leads; tried
-by hand on the ECO's routed database before its repair round, it took hold at FF from -2.8 to +0.9 ps with nine swaps
-and brought two SRAM leads of 73.2 and 64.7 ps back to at most 61.7 ps. The repair round also gives the 20 read data
-bits that the ECO drives the BUFx4 port driver of every other output, in place of release 1.0's BUFx2, behind which
-the timing model's clock-to-output read 24 to 26 ps above the database. The sixth build (runs/eco_vectors.rst) rebuilt
-release 1.0 from an empty folder with run D's figures and the ECO through its repair round with the fifth build's
-figures (its detailed route clean in one call, 5,073 s); the repair round's route was running at the end of the
-session, so no database, views or sign-off run of these changes exists yet. `views/1.1` and
-doc/integration_1_1.rst stay those of the fifth build and run E2.
-
-The earlier builds' history (the DRT-1231 stops, run E1's misses, the repair round's first runs) is in
-runs/eco_vectors.rst. Run E1 (commit `0ef8dad`), the ECO's whole sign-off run before run E2, ended `SIGNOFF FAIL`: hold at FF
--4.3 ps on five fabric input paths (release 1.0: +0.3 ps), slew on 31 pins at SS up to 0.354 ns against 0.32, the
-missing 1.1 record row and its first frozen list; its own checks failed the timing model of `cfg_rdata[25]` (24 ps
-above the database at SS, limit 20) and the scan balance (chain 13 at 1,722 flops against 1,664 to 1,670, limit
-17), which the fifth build's patch and repair round address. `signoff run --release` has not been run on the ECO. The
-register is specified in the interface document; release 1.0 reads 0 at its index. `make signoff` runs release 1.0
-and then the ECO. CI also runs the ECO's function checks and the wrap simulation, and `make lanes`, whose two bench
-builds take about 25 minutes on 4 threads, which takes it further past its 20-minute aim.
+**Release 1.1 is the commit tagged `release-1.1`, the one that records its release run.** `signoff run
+signoff/ivf_slice_eco.toml --release` on run E3's build gives `SIGNOFF PASS ivf_slice_eco: 32 passed; not
+applicable: antenna, levels`, with `faults` (the six own checks seen failing on their bad inputs) and `record` (19
+figures against `runs/signoff.csv`) passing; it took 75 minutes with `-j 8`. It ran on the tree of `ef2cf7a`, which
+holds run E3's figures; the release commit differs from it only in documents and in `signoff/pending`, whose last
+row, the own timing model row, was removed once that check passed in run E3's own checks. The views, the final
+database and every flow input are those of run E3.
 
 Weaknesses that stay open although nothing fails:
 
-- The margins are thin: +1.0 ps of setup at SS and +0.3 ps of hold at FF in run D. Global route keeps 8 ps of hold
-  for the block inside its top, and the repair round stops at 0 ps. What was measured is the block alone: the FF
+- The margins are thin: +1.0 ps of setup at SS and +0.3 ps of hold at FF in run D, and +5.4 ps and +1.2 ps in run
+  E3 (release 1.1). Global route keeps 8 ps of hold for the block inside its top, and the repair rounds and the
+  ECO's threshold swaps stop at 0 ps, so neither release keeps the 8 ps aimed at. What was measured is the block alone: the FF
   timing model asks the fabric inputs to hold up to 182.4 ps after `clk_core` at the block's pin (`fab_in_data[502]`,
   the clock insertion included), and the views' session, whose constraints leave out the ports' driving cell, reads
-  hold at the fabric inputs at -7.5 ps at FF where sign-off, with the driving cell, reads +0.3 ps. No flat timing of
+  hold at the fabric inputs at -7.5 ps at FF where sign-off, with the driving cell, reads +0.3 ps (release 1.1: -3.3
+  ps against +1.2 ps). No flat timing of
   the block inside a top was run, so how much hold the top loses is not known.
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
@@ -210,6 +201,9 @@ database, and the project's own floorplan, scan, bump and Vt checks.
 | `make views` | the hand-off views in `build/ivf_slice/handoff/`: GDS, abstract, SS, FF and TT timing models, netlist, SPEF and the SDC of each mode (`doc/integration.rst`) |
 | `make update-views` | copies the built abstract and models into `views/` and writes `doc/pin_map.rst` again |
 | `make routed-picture` | the signal layers of the final GDS as a picture |
+| `make eco-final` | release 1.1: the ECO's final database, GDS and views in `build/ivf_slice_eco/` |
+| `make eco-signoff` | release 1.1: the ECO's whole sign-off run, then the own checks on its database |
+| `make eco-update-views` | copies the ECO's abstract and models into `views/1.1/` |
 | `make signoff` | the whole sign-off run on the final database and GDS, then the own checks (`make own-checks`); `ECO_ROUND` chooses the repair round (`vt` by default), `RECORD=1` renews `runs/signoff.csv` |
 | `make power-window` | the peak window of the workload run, which the sign-off power settings name |
 | `make ir-report SIGNOFF_RUN="..."` | the IR report's figures and drop map (`doc/ir_figures.inc`, `doc/ir_drop.png`) from the last whole sign-off run and the final database |
