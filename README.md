@@ -127,7 +127,7 @@ reads 0 at its index. `make signoff` runs release 1.0 and then the ECO. CI also 
 the wrap simulation, and `make lanes`, whose two bench builds take about 25 minutes on 4 threads, which takes it
 further past its 20-minute aim.
 
-**Release 1.1 is the commit tagged `release-1.1`, the one that records its release run.** `signoff run
+**Release 1.1 is commit `ad59d93`** (tagged `release-1.1`), the commit that records its release run. `signoff run
 signoff/ivf_slice_eco.toml --release` on run E3's build gives `SIGNOFF PASS ivf_slice_eco: 32 passed; not
 applicable: antenna, levels`, with `faults` (the six own checks seen failing on their bad inputs) and `record` (19
 figures against `runs/signoff.csv`) passing; it took 75 minutes with `-j 8`. It ran on the tree of `ef2cf7a`, which
