@@ -257,7 +257,7 @@ full, in request order, with ``fab_in_last`` on the last beat of each request. B
 interleaved, but query beats may come between list beats. The slice never makes a list beat wait:
 ``fab_in_ready`` stays high for list data because the slice requests only as many vectors as its lane buffers can
 take. ``fab_in_ready`` may be low while table rows are forwarded east, until one cycle after the last row beat is
-taken, and two cycles after a centroid beat 0 that a query beat follows.
+taken, and one cycle after a query beat that is the next beat after a centroid beat 0 without its beat 1.
 
 A core reset cancels every list read that is outstanding. The fabric must deliver no beat of a response to a request
 made before the reset, after the reset has been released.
