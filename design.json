@@ -61,7 +61,8 @@
       "+test=core_reset",
       "+test=cfg_reset",
       "+test=protocol",
-      "+test=bist"
+      "+test=bist",
+      "+test=varying_latency"
     ]
   },
   "spec": "doc/specification.rst",

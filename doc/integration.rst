@@ -205,7 +205,9 @@ Fabric latency and throughput
 The slice issues list reads of at most 16 vectors (24 beats of 64 bytes). Every request but the last of a list
 covers an even number of vectors, and at most 32 are outstanding. The lane buffers hold 340 vectors, which sustain
 two vectors every three cycles up to a fabric latency of about 470 cycles (specification, section The ring credit
-loop). The design point is 450 cycles, where about 20 requests are outstanding. The fabric latency counts from the
+loop). The bound applies to every request's latency and not to their mean, because responses return in request
+order and a late one holds back those behind it. The design point is 450 cycles, where about 20 requests are
+outstanding. The fabric latency counts from the
 request's transfer to the transfer of its first beat. The fabric must return the beats of each request in full and
 in request order (interface, section List requests).
 

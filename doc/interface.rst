@@ -459,8 +459,8 @@ Latency and throughput
 ----------------------
 
 The fabric latency is the number of cycles from the request's transfer on ``fab_req_*`` to the transfer of its first
-beat. The lane buffers hold 340 vectors, which sustain two vectors every three cycles up to a fabric latency of 450
-cycles. The derivation is in the specification's section Throughput. From an idle engine, a query's first list request
+beat. The lane buffers hold 340 vectors, which sustain two vectors every three cycles while no request's fabric
+latency exceeds 450 cycles, whether the latency is constant or varies from request to request. The derivation is in the specification's section Throughput. From an idle engine, a query's first list request
 leaves at most 1,560 cycles after its second beat is taken, and 3 cycles later for each empty list before its first
 non-empty one.
 

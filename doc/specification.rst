@@ -447,7 +447,8 @@ until its credit is back at the prefetcher.
 The supported fabric latency is then at most about 510 - 40 = 470 cycles. It is fixed at 450 cycles, which leaves a
 margin of 20 cycles, about 13 ring slots. At 450 cycles about (2 + 450 + 24) / 24 = 20 requests are outstanding,
 against the limit of 32. At a fabric latency of 500 cycles the rings run dry and the rate falls below two vectors in
-three cycles.
+three cycles. Responses return in request order, so one late response holds back those behind it, and the bound
+applies to the latency of every request, not to their mean.
 
 The throughput window
 ~~~~~~~~~~~~~~~~~~~~~
@@ -884,11 +885,15 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
        BIST must pass before the fault is planted and after it is removed, and ``BIST_FAIL`` must hold exactly the
        bit of that macro. signoff/ivf_slice.toml lists one such run for each of the 12 macros as an extra bench,
        which runs on RTL only.
+   * - ``varying_latency``
+     - The ``workload`` case with each list request's fabric latency drawn at random from 1 to 450 cycles
+       (``+latency_least`` and ``+latency_most`` give another range). Prints ``FIGURE vectors_per_kilocycle`` and
+       ``FIGURE rate_bar`` as ``lane_rate`` below does.
 
 The bench's ``LANES`` parameter is 4 by default. The bench instantiates the top with its own parameters, as the
 sign-off command requires, so tb/run_lanes.sh (``make lanes``) builds a copy that passes ``LANES`` to the top, with
-``-GLANES=3`` and ``-GLANES=5``, and runs the three runs below, which the 4-lane sign-off bench does not list. Each
-fails unless every result beat is exact.
+``-GLANES=3`` and ``-GLANES=5``, and runs the three runs below, which the 4-lane sign-off bench does not list, and
+``varying_latency`` at 3 and at 5 lanes. Each fails unless every result beat is exact.
 
 .. list-table::
    :header-rows: 1
@@ -911,7 +916,8 @@ fails unless every result beat is exact.
 
 The rate bar is the lower of the lanes' rate, ``LANES``/6 vectors a cycle, and the port's ``1000 V / (1.5 V + 2)``,
 less one vector per kilocycle for the edges of the window. At 3 lanes the lanes give 500 and the port about 666, so
-the bar is 499.
+the bar is 499. When the latency varies, the bar stands only where the port sets it, at 4 and 5 lanes. At 3 lanes
+``varying_latency`` prints a bar of 0, because the lanes' rate then falls (Lanes).
 
 ``result_latency_cycles`` is the largest result latency over every query of the run, and only the ``workload`` and
 ``latency`` runs print it. The latency monitor (tb/run_latency.sh) runs the same two runs with the monitor bound to the

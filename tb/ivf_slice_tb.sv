@@ -163,6 +163,7 @@ module ivf_slice_tb;
   // Fabric and east port model state
 
   int fabric_latency = 100;
+  int fabric_latency_least = -1;
   int request_ready_pct = 100;
   int list_pause_pct = 0;
   int query_gap_pct = 0;
@@ -422,6 +423,9 @@ module ivf_slice_tb;
     response.address = fab_req_data[31:0];
     response.beats = 32'(beats);
     response.due = 64'(cycle + longint'(fabric_latency));
+    if (fabric_latency_least >= 0) begin
+      response.due = 64'(cycle + longint'($urandom_range(fabric_latency, fabric_latency_least)));
+    end
     response.shape = SHAPE_NORMAL;
     response.reset_count = 16'(core_resets);
     if (first_request_after_reset < 0 && core_resets > 0) begin
@@ -2048,7 +2052,8 @@ module ivf_slice_tb;
   endtask
 
   // The rate that the lanes and the port allow, less one vector a kilocycle for the edges of the window
-  task automatic test_lane_rate(int latency);
+  // With a varying latency the bar stands only where the port sets it, because the lanes' own rate then falls.
+  task automatic test_lane_rate(int least, int latency);
     longint window_cycles;
     longint window_vectors;
     real rate;
@@ -2056,6 +2061,9 @@ module ivf_slice_tb;
     real port_rate;
     int bar;
     start(latency);
+    if (least != latency) begin
+      fabric_latency_least = least;
+    end
     run_engine();
     for (int q = 0; q < query_count; q++) begin
       send_query(q);
@@ -2072,15 +2080,35 @@ module ivf_slice_tb;
     lane_rate = 1000.0 * real'(LANES) / 6.0;
     port_rate = 1000.0 * real'(window_vectors) / (1.5 * real'(window_vectors) + 2.0 * real'(query_count - 2));
     bar = $rtoi(lane_rate < port_rate ? lane_rate : port_rate) - 1;
-    note($sformatf("%0d vectors in %0d cycles at fabric latency %0d", window_vectors, window_cycles, latency));
-    $display("rate bar %0d vectors per kilocycle: %0d lanes score %0.1f and the port carries %0.1f, %s", bar, LANES,
-             lane_rate, port_rate, "less one for the edges of the window");
+    if (least == latency) begin
+      note($sformatf("%0d vectors in %0d cycles at fabric latency %0d", window_vectors, window_cycles, latency));
+    end else begin
+      note($sformatf("%0d vectors in %0d cycles at fabric latency %0d to %0d", window_vectors, window_cycles, least,
+                     latency));
+    end
+    if (least != latency && lane_rate < port_rate) begin
+      bar = 0;
+      $display("no rate bar: %0d lanes score %0.1f and the port carries %0.1f, and the lanes' rate falls %s", LANES,
+               lane_rate, port_rate, "when the fabric latency varies");
+    end else begin
+      $display("rate bar %0d vectors per kilocycle: %0d lanes score %0.1f and the port carries %0.1f, %s", bar, LANES,
+               lane_rate, port_rate, "less one for the edges of the window");
+    end
     $display("FIGURE vectors_per_kilocycle %0.1f", rate);
     $display("FIGURE rate_bar %0d", bar);
     final_checks();
     if (rate < real'(bar)) begin
       fail($sformatf("%0.1f vectors per kilocycle, below the bar of %0d", rate, bar));
     end
+  endtask
+
+  // Draw each request's fabric latency from 1 to 450 cycles, unless plusargs give another range
+  task automatic test_varying_latency();
+    int least = 1;
+    int latency = 450;
+    void'($value$plusargs("latency_least=%d", least));
+    void'($value$plusargs("latency_most=%d", latency));
+    test_lane_rate(least, latency);
   endtask
 
   // Case loading and the run
@@ -2158,10 +2186,11 @@ module ivf_slice_tb;
       note("assertions in the design turned off");
     end
 
-    // The fault runs share the case of the bist run, and the lane rate run at latency 450 the workload's.
+    // The fault runs share the case of the bist run, and the lane rate run at latency 450 and the varying latency run
+    // the workload's.
     if (test == "lane_wrap") begin
       build_wrap_case();
-    end else if (test == "lane_rate_workload") begin
+    end else if (test == "lane_rate_workload" || test == "varying_latency") begin
       load_case("workload");
     end else begin
       load_case(test == "bist_fault" ? "bist" : test);
@@ -2180,8 +2209,9 @@ module ivf_slice_tb;
       "bist": test_bist();
       "bist_fault": test_bist_fault();
       "lane_wrap": test_lane_wrap();
-      "lane_rate": test_lane_rate(20);
-      "lane_rate_workload": test_lane_rate(450);
+      "lane_rate": test_lane_rate(20, 20);
+      "lane_rate_workload": test_lane_rate(450, 450);
+      "varying_latency": test_varying_latency();
       default: fail({"unknown test ", test});
     endcase
     if (vector_latency_max >= 0) begin

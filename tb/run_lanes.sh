@@ -48,7 +48,7 @@ run_test() {
   start=$(date +%s)
   rm -f "$log.code"
   { timeout "$limit" "build/tb/lanes_$lanes/bench" +test="$test" +period_ns=1.0 "$@" 2>&1; echo $? > "$log.code"; } \
-    | tee "$log" | grep --line-buffered -E "vectors requested|wrapped|ERROR|^FIGURE|^rate bar|^BENCH" || true
+    | tee "$log" | grep --line-buffered -E "vectors requested|wrapped|ERROR|^FIGURE|^rate bar|^no rate bar|^BENCH" || true
   code=$(cat "$log.code" 2>/dev/null || echo 1)
   seconds=$(( $(date +%s) - start ))
   if [ "$code" -eq 124 ]; then
@@ -62,7 +62,7 @@ run_test() {
     return
   fi
   case $test in
-    lane_rate*)
+    lane_rate*|varying_latency)
       rate=$(sed -n 's/^FIGURE vectors_per_kilocycle \([0-9.]*\)$/\1/p' "$log")
       bar=$(sed -n 's/^FIGURE rate_bar \([0-9]*\)$/\1/p' "$log")
       if [ -z "$rate" ] || [ -z "$bar" ]; then
@@ -89,6 +89,8 @@ if [ "$status" -ne 0 ]; then
 fi
 run_test 3 lane_rate 300
 run_test 3 lane_rate_workload 300
+run_test 3 varying_latency 300
+run_test 5 varying_latency 300
 
 # Turn the design's assertions off in the wrap runs, so that a fault must show at the ports to fail them
 run_test 3 lane_wrap 900 +no_rtl_assertions
