@@ -76,8 +76,96 @@ Every run but the constant one fails its bar of 499. With varying latency the in
 at the full rate that are longer than six sets take up, while a reading lane writes one word a cycle against the 4/3
 that arrive, so the lanes wait on the start rule. The requirement's throughput is that of the sustained workload at
 the specification's constant latency, where three lanes give 500.4; the specification (Lanes) states the condition.
-No committed test draws the latency at random, and the share of cycles that the lanes wait on the start rule was not
-measured here. The design is unchanged.
+The share of cycles that the lanes wait on the start rule was not measured here. The design is unchanged.
+
+A committed run at a varying fabric latency
+-------------------------------------------
+
+The bench's ``varying_latency`` run is the workload case with each request's latency drawn by ``$urandom_range``
+from 1 to 450 cycles, the same draw as the scratch copy above, and ``+latency_least`` and ``+latency_most`` set
+another range. It prints the rate and the bar of ``lane_rate``. The bar stands only where the port sets it (4 and 5
+lanes), so at 3 lanes the run checks the results and prints the rate with a bar of 0. The 4-lane sign-off bench
+lists it, and ``make lanes`` runs it at 3 and 5 lanes.
+
+The same scratch copy built at ``LANES`` = 4 on commit ``ff03bd8`` gave 666.4 vectors per kilocycle with Verilator
+seeds 1, 2 and 3 at every range of the table above (constant 450, 400 to 450, 1 to 30, 1 to 100 and 1 to 450). With
+four lanes the lanes run at the port's rate, so what limits the rate at a varying latency is the ring credit loop
+(specification, The ring credit loop). The committed run on commit ``3b96609``, with
+``signoff run signoff/ivf_slice.toml --only lock,design,bench`` (16 of 16 bench items, 70 s), ``make lanes`` (its six
+runs pass) and ``signoff run --only mutants -j 6`` (100% of all and 95% of control mutants caught, the known
+``run_fifo`` survivor, 358 s), and further seeds and ranges from the sign-off bench's own binary:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Lanes
+     - Latency of each request (cycles)
+     - Seed
+     - Vectors per kilocycle
+     - Bar
+     - Verdict
+   * - 4
+     - 1 to 450 (the committed run)
+     - 1, 2, 3
+     - 666.4
+     - 665
+     - pass
+   * - 4
+     - 1 to 470
+     - 1
+     - 666.4
+     - 665
+     - pass
+   * - 4
+     - 1 to 500
+     - 1
+     - 653.7
+     - 665
+     - fail
+   * - 4
+     - 1 to 600
+     - 1
+     - 572.5
+     - 665
+     - fail
+   * - 4
+     - 400 to 500
+     - 1
+     - 645.4
+     - 665
+     - fail
+   * - 4
+     - 600 to 800
+     - 1
+     - 427.1
+     - 665
+     - fail
+   * - 3
+     - 1 to 450 (``make lanes``)
+     - 1
+     - 442.6
+     - none
+     - pass, results exact
+   * - 5
+     - 1 to 450 (``make lanes``)
+     - 1
+     - 666.4
+     - 665
+     - pass
+
+The failing rows are the run's check seen failing on bad inputs, with the bench's own line:
+
+.. code-block:: text
+
+   BENCH FAIL: 653.7 vectors per kilocycle, below the bar of 665 (varying_latency, cycle 20574)
+
+A mean of 250 cycles (1 to 500) fails where a constant 450 passes. Responses come back in request order, so a late
+one holds back those behind it, and the ring slots are then held as long as the latest response makes them wait. The
+bound of about 470 cycles in the specification's credit loop therefore applies to every request's latency, not to
+their mean, and the specification, the interface and the integration notes now say so.
+
+The run has been simulated on the RTL only. Run D and run E3 came before it, so the gate-level simulation of sign-off
+has not run it on either release's netlists.
 
 Checks
 ------
@@ -124,4 +212,5 @@ Not done or open:
 - The six-set fill has had no design review of its own (doc/design_review.rst).
 - The two bench builds take 13 to 15 minutes each on 2 threads, which CI pays on every landing.
 - At 3 lanes the rate falls below the bar of 499 when the fabric latency varies from request to request (441.0 to
-  489.8 vectors per kilocycle in the scratch runs above); no committed test covers a varying latency.
+  489.8 vectors per kilocycle in the scratch runs above, 442.6 in ``varying_latency``), and that run holds it to no
+  bar.

@@ -78,12 +78,15 @@ clock_report: PASS
 
 RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). The only RTL change after it mends two faults at
 `LANES` = 3 and 5 (runs/lanes.rst): the lanes now take vectors in turn across the vector number wrap, and at 3 lanes a
-six-vector fill buffer keeps every lane reading at the full fabric rate at a constant fabric latency (500.4 vectors per
-kilocycle at 450 cycles, was 353.2); when the latency varies from request to request the rate falls (specification,
-Lanes).
-`make lanes` runs both at 3 and 5 lanes and passes. The 4-lane netlist is unchanged: `LANES` = 4 synthesis of the
-mended RTL is byte-identical to that of the laid-out RTL, for release 1.0 and for the tree patched with
-`eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended RTL.
+six-vector fill buffer keeps every lane reading at the full fabric rate at a constant fabric latency (500.4 vectors
+per kilocycle at 450 cycles, was 353.2); when the latency varies from request to request the rate falls
+(specification, Lanes). `make lanes` runs both at 3 and 5 lanes and passes. The bench's `varying_latency` run draws
+each list request's fabric latency from 1 to 450 cycles: the 4-lane block keeps 666.4 vectors per kilocycle (bar 665),
+as does a 5-lane one, and a 3-lane one gives 442.6 with exact results (bench runs on commit `3b96609`,
+runs/lanes.rst). It has run on the RTL only, since run D and run E3 came before it. A request of more than about 470
+cycles slows the responses behind it, so the bound is on every request's latency. The 4-lane netlist is unchanged:
+`LANES` = 4 synthesis of the mended RTL is byte-identical to that of the laid-out RTL, for release 1.0 and for the
+tree patched with `eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended RTL.
 
 Closed in run D: setup and hold in both modes at SS, TT and FF, slew and capacitance, the reset pin's bound, the
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation with BIST, power, IR drop and
