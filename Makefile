@@ -271,7 +271,7 @@ endif
 # The release is built with the default round. make round1 runs ECO_ROUND=1's script on a copy of the block's routed
 # database in ROUND1_DIR and routes its change in detail there, so that the round can be shown to route clean while
 # the release's build stays as it is. make round1-groute stops after the round's global route; make round1 starts
-# from that database when it exists.
+# from that database when it exists, and ends with the final stage's extraction and timing in ROUND1_DIR.
 ROUND1_DIR := build/$(DESIGN)_round1
 .PHONY: round1 round1-groute round1-droute
 round1-groute: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef
@@ -284,6 +284,8 @@ round1-groute: $(BUILD_DIR)/5_2_route.odb $(BUILD_DIR)/5_2_route.spef
 round1:
 	test -f $(ROUND1_DIR)/5_3_eco_groute.odb || $(MAKE) round1-groute
 	$(MAKE) BUILD_DIR=$(ROUND1_DIR) round1-droute
+	@echo "== final stage of the buffered repair round in $(ROUND1_DIR), for its extracted timing"
+	BUILD_DIR=$(ROUND1_DIR) $(OPENROAD) -log $(ROUND1_DIR)/logs/6_final.log flow/final.tcl
 
 round1-droute:
 	@echo "== detailed route of the buffered repair round in $(BUILD_DIR)"

@@ -510,3 +510,14 @@ what followed.
      - 0 (drc passes)
      - 21,913.7 (cells)
      - eco_vectors.rst
+   * - Buffered repair round (``make round1``) on a copy of release 1.0's routed block
+     - ``ff03bd8``
+     - 398 hold buffers on 295 endpoints; route clean in one call after 4,161 s (passes 27,007, 1,337, 510, 8, 2, 0;
+       peak 47,809 MB); final stage's extraction and timing, no sign-off run
+     - -2.6 at SS (final stage)
+     - -2.9
+     - -3.4 at FF (final stage; +5.6 before the new wires)
+     - \-
+     - 0 (router)
+     - 42,381 (design, macros included)
+     - eco_vectors.rst

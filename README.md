@@ -150,14 +150,14 @@ Weaknesses that stay open although nothing fails:
   the block inside a top was run, so how much hold the top loses is not known.
 - Detailed routing peaks at 47.8 GB and completes only with the swap file on a 48 GB machine
   (runs/route_memory.rst); its cause was not found.
-- The repair round with buffers and routing (`ECO_ROUND=1`) has not yet routed on any block. On a routed database in
-  a fresh session the resizer's own repair crashes in the global router's callback (signal 11), and with the stored
-  guides loaded it stops with RSZ-0074, its routes reaching fewer pins than the guides cover (runs/eco_vectors.rst).
-  The round therefore repairs setup by threshold swaps and hold by its own buffers, as the ECO's repair round does.
-  On the fifth build's routed block it got through its repair and global route for the first time (398 hold buffers
-  on 295 endpoints, FF hold +5.6 ps before the new wires, short of the 8 ps aimed at, 7,202 nets to route); its
-  detailed route (`make round1`) was not run, since the ECO's routes needed the machine's memory. The default round
-  needs no routing, so a miss that only buffers can mend would need that round.
+- The repair round with buffers and routing (`ECO_ROUND=1`) routes clean but does not close timing. On a routed
+  database in a fresh session the resizer's own repair crashes in the global router's callback (signal 11), and with
+  the stored guides loaded it stops with RSZ-0074, its routes reaching fewer pins than the guides cover
+  (runs/eco_vectors.rst). The round therefore repairs setup by threshold swaps and hold by its own buffers, as the
+  ECO's repair round does. `make round1` on `ff03bd8` put 398 hold buffers on 295 endpoints (FF hold +5.6 ps before
+  the new wires) and routed them clean in one call (4,161 s, peak 47.8 GB), but its final stage reads SS setup
+  -2.6 ps, FF hold -3.4 ps at two fabric inputs and 5 clock gate test enables up to 324 ps of slew, all worse than
+  the default round. A miss that only buffers can mend therefore has no working round yet.
 - The lane columns still follow each lane's own synthesized area, and lane 0 reads 11% above the others (DR38).
 - The six-vector fill buffer of a 3-lane block was checked by simulation and a bounded proof to depth 52 only (its
   unbounded proof did not finish), its timing was read at synthesis only, no 3-lane block was laid out, and it has
