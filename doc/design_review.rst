@@ -509,3 +509,63 @@ The counter alone was synthesized and timed at SS for the review.
      - minor
      - The ECO traces the chains again from ``scan_in`` in the patched database and writes the list anew.
      - ``scripts/scan_shift.sh`` on the ECO's final netlist
+
+Review of the three-lane fill buffer
+------------------------------------
+
+The six-set fill buffer of a 3-lane block and its start rule (specification, Lanes) were reviewed against the
+requirements and the specification, interface and units documents, without the RTL, by a reviewer who had no part in
+them. The reviewer traced cases by hand and wrote a cycle model of the fill at 3 lanes, which gave the
+specification's rates at a varying latency (489.8 and 441.2 vectors per kilocycle against about 489 and 442). Over
+1,500 random beat sequences under each of five readings of the plan, and over the credit loop at constant and varying
+latency, the model found no set overrun, bank conflict, read before write, deadlock or lost vector. The plan's claims
+that a lane's first words arrive at least four cycles apart and that at most two arrive during a vector's six reads
+were recomputed and hold. The model is not in the repository, and the block is built at 4 lanes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 33 8 32 22
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+   * - DR42
+     - At 3 lanes, an idle engine and one list of ten vectors at the full fabric rate: lane 0's vectors 0, 3, 6 and
+       9 complete on beats 1, 5, 10 and 14, four or five cycles apart, against six cycles a vector. Vector 9 starts
+       in cycle 8 after its completing beat and is inserted in cycle 21, against 20. On 16 vectors the first result
+       beat comes 29 cycles after the final list beat, against 24.
+     - moderate
+     - The specification (Latency) states that a lane of three still reading its previous vector is a wait for a
+       busy lane, so contention, and that the latency table does not hold at 3 lanes at the full fabric rate. The
+       requirement's bounds are met at 4 lanes, where the latency argument holds.
+     - Shown on the RTL: the 3-lane bench of ``make lanes`` (commit ``3b96609``) gives result latencies up to 209
+       cycles in ``test=latency`` and 51 in ``test=workload``, against 24. No committed run checks latency at 3 lanes
+       (open)
+   * - DR43
+     - Read literally, "starts as soon as the first word in its read order is available" lets a lane start a vector
+       whose later beat is held back by a fabric pause inside the response, and read a word before it arrives.
+     - minor
+     - Wording. The specification now says that a lane starts once all six words are held in its fill buffer or its
+       banks.
+     - ``test=backpressure`` (fabric pauses within responses) at 4 lanes with the design's fill assertions; no run
+       at 3 lanes pauses the fabric inside a response (open)
+   * - DR44
+     - units.rst gives no contract for the path from the fill router to a lane: its signals, the set count for each
+       ``LANES``, the start rule, when a freed set may be reused, which words the two writes take, and whether a
+       first word read straight from the fill buffer is still written into the bank.
+     - minor
+     - None yet. The reviewer's model found no fault under any of the choices that it tried, so the gap affects a
+       verifier of the unit, not the design's safety.
+     - None (open)
+   * - DR45
+     - "Both banks are written every cycle" while a lane holds back is true only while words for both banks wait,
+       and the argument that the oldest set is written before the next vector arrives leaves out that the vector
+       can arrive two cycles after the double writes begin. "The lanes read every cycle" at a constant latency does
+       not hold while a scan fills empty rings, when the credits release many requests at once.
+     - minor
+     - Wording, in the specification (Lanes). The conclusion held in every case of the reviewer's model, because
+       every hold-back began with exactly one free set; the argument itself was not rewritten.
+     - The bounded property check to depth 52 and the 3-lane runs of ``make lanes`` (runs/lanes.rst); the unbounded
+       proof is undecided (open)

@@ -211,25 +211,27 @@ A lane reads its vector's words in rotated order ``p``, ``p+1`` and so on, one w
 chunk boundary and takes exactly six cycles a vector. Consecutive words lie in alternate banks, so the fill writes the
 other bank in the same cycle. An idle lane leaves the fill two writes a cycle.
 
-A busy lane leaves the fill one write a cycle, so a lane that waited for all six words of a vector would start seven
-cycles after the completing beat and insert in cycle 20. Instead a lane starts as soon as the first word in its read
-order is available, and every later word is written at least one cycle before its read. The fill writes the vector's
-words in the lane's read order into the bank that the lane is not reading, and the lane takes the first word straight
-from its fill buffer when it is not yet in its bank. A lane then starts by cycle 3 after the completing beat, whether
-it was idle or busy.
+A busy lane leaves the fill one write a cycle, so a lane that waited for all six words of a vector to be written into
+its banks would start seven cycles after the completing beat and insert in cycle 20. Instead a lane starts once all
+six words are held in its fill buffer or its banks, and every later word is written into its bank at least one cycle
+before its read. The fill writes the vector's words in the lane's read order into the bank that the lane is not
+reading, and the lane takes the first word straight from its fill buffer when it is not yet in its bank. At four and
+five lanes a lane then starts by cycle 3 after the completing beat, whether it was idle or busy.
 
 At three lanes each lane receives 4/3 words a cycle while the fabric runs at the full rate, more than the one write a
 cycle that a reading lane leaves the fill. A lane of three therefore has a fill buffer of six vectors instead of two.
-At a constant fabric latency the ring credits space the responses, so the buffer takes up the surplus of each burst
-and the lanes read every cycle. When the latency varies from request to request, the responses bunch into longer
-stretches at the full rate, the lanes wait for free sets, and the rate falls (about 489 vectors per kilocycle with
-latencies spread over 1 to 30 cycles, 442 over 1 to 450). A lane of three starts a vector only while at least two of
-its six sets are free, where a partly filled set counts as taken. The fill writes the oldest set first, so sets free
-in order. A lane's vectors lie 18 words apart in the list data, so their first words arrive at least four cycles
-apart, and at most two of them arrive during the six reads of a vector, each into a set that was free at the start.
-While a lane holds back, both banks are written every cycle and the oldest set is written within three cycles, sooner
-than the next vector can arrive. No traffic on the west port can therefore overrun the buffer. At four and five lanes
-a lane receives at most one word a cycle, and the fill buffer keeps two sets.
+At a constant fabric latency the ring credits space the responses, so once the credit loop has settled the buffer
+takes up the surplus of each burst and the lanes read every cycle. While a scan fills empty rings, the credits release
+many requests at once and the lanes may hold back. When the latency varies from request to request, the responses
+bunch into longer stretches at the full rate, the lanes wait for free sets, and the rate falls (about 489 vectors per
+kilocycle with latencies spread over 1 to 30 cycles, 442 over 1 to 450). A lane of three starts a vector only while at
+least two of its six sets are free, where a partly filled set counts as taken. The fill writes the oldest set first,
+so sets free in order. A lane's vectors lie 18 words apart in the list data, so their first words arrive at least four
+cycles apart, and at most two of them arrive during the six reads of a vector, each into a set that was free at the
+start. While a lane holds back, both banks are written in every cycle in which words for both wait, and the oldest set
+is written within three cycles, sooner than the next vector can arrive. No traffic on the west port can therefore
+overrun the buffer. At four and five lanes a lane receives at most one word a cycle, and the fill buffer keeps two
+sets.
 
 The lane forms 16 differences of 10 bits, squares and sums them, and accumulates the six partial sums into the 24-bit
 distance. The residual of run ``s`` is formed into buffer ``s mod 2`` once run ``s-2`` has passed every lane, and a
@@ -372,6 +374,12 @@ after vector ``v`` hold 24 words, of which at most two share its completing beat
 cycle 3 of ``v+4`` and starts ``v+4`` by that cycle. Every candidate is in its candidate register by cycle 14 of its
 own vector. The merge takes the candidate before it at least a cycle earlier, so it takes each candidate by cycle 15,
 although lanes may finish together. The vector bound therefore has four cycles of margin.
+
+At three lanes the completing beats of ``v`` and ``v+3``, which go to the same lane, can be only four cycles apart,
+less than the six cycles of a vector. At the full fabric rate a lane of three is then still reading ``v`` when
+``v+3`` completes, even on a single list of ten vectors, and later vectors fall further behind. That wait is a wait
+for a busy lane, so it counts as contention, and the latency table does not hold at three lanes while the fabric
+sends at its full rate.
 
 After a query's last insert in cycle 16, the copy, two pipeline registers and the output register bring the first
 result beat to the merge router in cycle 21, three cycles inside the bound, provided that the result buffer is free for

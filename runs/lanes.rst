@@ -209,7 +209,10 @@ Not done or open:
   step 29. The harness and the scratch benches are not in the repository.
 - The six sets add about 3,100 flops a lane, so a 3-lane block now has more flops than the 4-lane one and saves only
   about 5% of the area. Its timing was read at synthesis only (ideal clocks, no wires), and no 3-lane layout exists.
-- The six-set fill has had no design review of its own (doc/design_review.rst).
+- The six-set fill's design review (doc/design_review.rst, DR42 to DR45) found no overrun. At 3 lanes the latency
+  bounds fail at the full fabric rate (DR42): the 3-lane bench of ``make lanes`` on ``3b96609`` gives result latencies
+  up to 209 cycles in ``test=latency`` and 51 in ``test=workload``, against 24. No committed run checks latency at 3
+  lanes.
 - The two bench builds take 13 to 15 minutes each on 2 threads, which CI pays on every landing.
 - At 3 lanes the rate falls below the bar of 499 when the fabric latency varies from request to request (441.0 to
   489.8 vectors per kilocycle in the scratch runs above, 442.6 in ``varying_latency``), and that run holds it to no
