@@ -552,13 +552,17 @@ were recomputed and hold. The model is not in the repository, and the block is b
      - ``test=backpressure`` (fabric pauses within responses) at 4 lanes with the design's fill assertions; no run
        at 3 lanes pauses the fabric inside a response (open)
    * - DR44
-     - units.rst gives no contract for the path from the fill router to a lane: its signals, the set count for each
-       ``LANES``, the start rule, when a freed set may be reused, which words the two writes take, and whether a
-       first word read straight from the fill buffer is still written into the bank.
+     - The units document (Units and their connections) gives no contract for the path from the fill router to a
+       lane: its signals, the set count for each ``LANES``, the start rule, when a freed set may be reused, which
+       words the two writes take, and whether a first word read straight from the fill buffer is still written into
+       the bank.
      - minor
-     - None yet. The reviewer's model found no fault under any of the choices that it tried, so the gap affects a
-       verifier of the unit, not the design's safety.
-     - None (open)
+     - Its section Connections between units now gives the fill words and the fill buffer's rules, written from the
+       RTL. That showed two sentences of the specification (Lanes and the latency table) that the RTL does not
+       follow, now corrected: the lane reads every word from its banks, the first written in its start cycle, and a
+       lane of three counts the set that a vector is arriving into once more than the others.
+     - The design's assertions ``set_overrun`` and ``fill_overrun`` in every bench run; the bounded property check
+       to depth 52 at 3 lanes (runs/lanes.rst)
    * - DR45
      - "Both banks are written every cycle" while a lane holds back is true only while words for both banks wait,
        and the argument that the oldest set is written before the next vector arrives leaves out that the vector

@@ -213,10 +213,10 @@ other bank in the same cycle. An idle lane leaves the fill two writes a cycle.
 
 A busy lane leaves the fill one write a cycle, so a lane that waited for all six words of a vector to be written into
 its banks would start seven cycles after the completing beat and insert in cycle 20. Instead a lane starts once all
-six words are held in its fill buffer or its banks, and every later word is written into its bank at least one cycle
-before its read. The fill writes the vector's words in the lane's read order into the bank that the lane is not
-reading, and the lane takes the first word straight from its fill buffer when it is not yet in its bank. At four and
-five lanes a lane then starts by cycle 3 after the completing beat, whether it was idle or busy.
+six words are held in its fill buffer or its banks, and every word is written into its bank by the cycle before its
+read. The fill writes the vector's words in the lane's read order into the bank that the lane is not reading, the
+first of them in the cycle in which the lane starts, and the lane reads every word from its banks. At four and five
+lanes a lane then starts by cycle 3 after the completing beat, whether it was idle or busy.
 
 At three lanes each lane receives 4/3 words a cycle while the fabric runs at the full rate, more than the one write a
 cycle that a reading lane leaves the fill. A lane of three therefore has a fill buffer of six vectors instead of two.
@@ -224,14 +224,14 @@ At a constant fabric latency the ring credits space the responses, so once the c
 takes up the surplus of each burst and the lanes read every cycle. While a scan fills empty rings, the credits release
 many requests at once and the lanes may hold back. When the latency varies from request to request, the responses
 bunch into longer stretches at the full rate, the lanes wait for free sets, and the rate falls (about 489 vectors per
-kilocycle with latencies spread over 1 to 30 cycles, 442 over 1 to 450). A lane of three starts a vector only while at
-least two of its six sets are free, where a partly filled set counts as taken. The fill writes the oldest set first,
-so sets free in order. A lane's vectors lie 18 words apart in the list data, so their first words arrive at least four
-cycles apart, and at most two of them arrive during the six reads of a vector, each into a set that was free at the
-start. While a lane holds back, both banks are written in every cycle in which words for both wait, and the oldest set
-is written within three cycles, sooner than the next vector can arrive. No traffic on the west port can therefore
-overrun the buffer. At four and five lanes a lane receives at most one word a cycle, and the fill buffer keeps two
-sets.
+kilocycle with latencies spread over 1 to 30 cycles, 442 over 1 to 450). A lane of three starts a vector only while
+the number of its six sets that hold words not yet written into its banks, plus one while a vector is arriving, is at
+most four, so at least two sets are free. The fill writes the oldest set first, so sets free in order. A lane's
+vectors lie 18 words apart in the list data, so their first words arrive at least four cycles apart, and at most two
+of them arrive during the six reads of a vector, each into a set that was free at the start. While a lane holds back,
+both banks are written in every cycle in which words for both wait, and the oldest set is written within three cycles,
+sooner than the next vector can arrive. No traffic on the west port can therefore overrun the buffer. At four and five
+lanes a lane receives at most one word a cycle, and the fill buffer keeps two sets.
 
 The lane forms 16 differences of 10 bits, squares and sums them, and accumulates the six partial sums into the 24-bit
 distance. The residual of run ``s`` is formed into buffer ``s mod 2`` once run ``s-2`` has passed every lane, and a
@@ -276,7 +276,7 @@ the final list beat of the query.
    * - 3
      - Lane start
    * - 4 to 9
-     - Six reads in rotated order, the first from the fill buffer if its word is not yet in its bank
+     - Six reads in rotated order from the banks, the first word written into its bank in cycle 3
    * - 5 to 10
      - Read data registered
    * - 6 to 13

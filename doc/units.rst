@@ -156,6 +156,48 @@ List beats, ``u_fabric_ingress`` to ``u_fill_router``:
 ``list_valid`` is the west input register delayed by one cycle (cycle 1 of the latency table). No beat of a faulty
 response is passed on.
 
+Fill words, ``u_fill_router`` to every ``g_lane[L].u_scan_lane``:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Signal
+     - Width
+     - Meaning
+   * - ``fill_data``
+     - 512
+     - The beat from ``list_data``, the same for all lanes
+   * - ``fill_words``
+     - 6 a lane
+     - Bit ``w`` is high when word ``w`` of a vector for this lane is in the beat. Lane ``L`` has bits ``6L+5:6L``
+       of the router's port, and all bits are low while ``list_valid`` is low.
+   * - ``fill_align``
+     - 1 a lane
+     - Word ``w`` of the vector is beat word ``w mod 4`` when low and beat word ``(w+2) mod 4`` when high
+
+The router drives these signals combinationally from ``list_valid``, ``list_data`` and its position and lane
+registers, so the fill buffer captures the words at the end of the cycle in which the router takes the beat.
+
+The fill buffer of a lane (``u_fill_buffer``) holds ``FILL_SETS`` vectors, six at 3 lanes and two at 4 and 5 lanes. Its
+sets are filled in turn, and the next set is used after word 5, which is always the last word of a vector to arrive.
+Word 0 records in its set the vector's ring slot, and slots are assigned in order from 0 after a core reset. Words 0
+and 1 of slot ``k`` are written at address ``3k`` of banks 0 and 1, words 2 and 3 at ``3k+1`` and words 4 and 5 at
+``3k+2``. Each bank takes at most one word a cycle, and none in a cycle in which the lane reads that bank. The word is
+taken from the oldest set that holds an unwritten word for the bank, and within that set it is the first such word in
+the read order that starts at the phase the lane reads in the next cycle.
+
+A set is taken while it holds a word not yet written into the ring (``set_pending``). It can take word 0 of a new
+vector from the cycle in which its last word is written, and a stored word can be replaced from the cycle in which it
+is written. The beats are not held back, so the ring credits and the hold-back at 3 lanes must keep the fill within
+these limits, which the assertions ``set_overrun`` and ``fill_overrun`` check.
+
+A lane starts its next vector only once that vector's word 5 has reached the fill buffer (at the earliest in the
+following cycle), and only while it is not reading or is in the last of its six reads. A lane of three also needs the
+number of high ``set_pending`` bits, plus one while part of a vector has arrived (``fill_started``), to be at most four.
+A partly filled set that still holds unwritten words is thus counted twice. The fill buffer has no read path to the
+datapath, so the first word of a vector is written into its bank in the cycle of the start and read from there in the
+next cycle, and each later word is written no later than the cycle before its read.
+
 Requests, ``u_list_prefetcher`` to ``u_fabric_ingress``: ``req_valid``, ``req_addr`` (32), ``req_beats`` (5),
 ``req_vectors`` (5), and ``req_credit`` back (a pulse when the ingress has taken the last beat of a request). The
 prefetcher keeps at most 32 requests outstanding, so the ingress needs no backpressure on this path.

@@ -163,7 +163,8 @@ Weaknesses that stay open although nothing fails:
   unbounded proof did not finish), its timing was read at synthesis only, and no 3-lane block was laid out. It makes a
   3-lane block hold more flops than the 4-lane one (runs/lanes.rst). Its design review (DR42 to DR45) found no
   overrun, but showed that at 3 lanes the latency bounds fail at the full fabric rate, because a lane of three is
-  still busy when its next vector completes, and that the units document gives no contract for the fill buffer.
+  still busy when its next vector completes, and that the units document lacked a contract for the fill buffer, now
+  written.
 
 The size is the trial synthesis count. The estimate of about 52,000 instances in the requirements was made before
 any synthesis, and 4 lanes are the fewest that meet the throughput. The four lanes hold about half of the cells,
