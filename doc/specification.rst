@@ -872,8 +872,11 @@ the reference model and ends each run with ``BENCH PASS`` or ``BENCH FAIL``. You
        (32 centroids at one distance, 48 centroids a few units apart, codes at the ends of the range) so that any
        error in ranking changes the results
    * - ``registers``
-     - Every register through the ``clk_cfg`` handshake, and ``RUN`` cleared while a directory walk passes empty
-       lists
+     - Every register through the ``clk_cfg`` handshake; ``RUN`` cleared while a query's ranking from an idle
+       engine is under way, with no list request and ``IDLE`` low until ``RUN`` is set again, and the query's first
+       request less than a ranking time after that (a later one makes the run void); and ``RUN`` cleared while a
+       directory walk passes empty lists, with a non-empty list after them that is requested only once ``RUN`` is set
+       again (the run is void if it was requested before the write was acknowledged)
    * - ``core_reset``
      - Core reset alone in mid-traffic with list reads outstanding that would fall due after the first request
        made after the reset (fewer than one makes the run void), a check that the fabric offers no beat of an

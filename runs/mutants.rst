@@ -104,3 +104,61 @@ mutants PASS, with the mutants check taking 435 s:
 
 Mutant 9 is still replaced as proved equivalent. The ``cfg_reset`` run takes 0.25 s. Coverage was not run again, and
 the ``reset_sync`` exclusion is unchanged even though the bypass is now exercised.
+
+
+The run gate of the list prefetcher
+-----------------------------------
+
+A one-line fault outside the sign-off draw passed every run of the bench at commit ``4b048ca``: in
+``rtl/list_prefetcher.sv``, line 105, ``assign go = ctrl_run && !bist_busy;`` written as ``ctrl_run || !bist_busy``.
+It differs from the design in two cases.
+
+- ``RUN`` = 0 with no BIST running: the prefetcher goes on walking the directory and requesting lists. The interface
+  (Operation) says that clearing ``RUN`` holds new list requests and that the search goes on where it stopped when
+  ``RUN`` is set again, so this case shows at ``fab_req_*``.
+- ``RUN`` = 1 while BIST runs: no output can show this case. The prefetcher leaves its idle state only for a probe
+  list. The ranker starts no ranking while BIST is busy, and BIST starts only when the slice is idle, which means that
+  no query holds a slot, so no probe list waits and none is formed while BIST runs. This is reasoning from the RTL;
+  no proof was run.
+
+The registers run cleared ``RUN`` only once, while query 2 walked the 13 empty lists after its three one-vector lists,
+and checked only that no list was requested after the write was acknowledged. Nothing was left to request, so the
+fault passed. The faulty prefetcher finished the walk with ``RUN`` = 0, and the query's results came at cycle 9,899,
+before ``RUN`` was set again at cycle 10,324 (the bench of commit ``4b048ca`` with the fault, Verilator). No run
+cleared ``RUN`` while a ranking was under way.
+
+``test=registers`` now has two such cases (``tests/cases/registers``, written by ``tests/gen_cases.py``):
+
+- A new query 2 of eight 24-vector lists goes to an idle engine, and ``RUN`` is cleared 100 cycles after the query is
+  taken. The write is acknowledged 123 cycles after the query was taken, and the ranking of 1,536 cycles
+  (specification, Ranking overlap) ends while ``RUN`` is 0. The run fails on a list request in the 3,000 cycles after
+  the acknowledge and expects ``IDLE`` low. It then sets ``RUN`` again and is void unless the query's first request
+  comes less than one ranking time after that write, since the ranking had otherwise not started before ``RUN`` fell.
+  The design's first request comes 32 cycles after ``RUN`` is set again.
+- The walked query, now query 3, has a last one-vector list after its 12 empty lists. When ``RUN`` = 0 is
+  acknowledged, 1,538 of the run's 1,540 list beats have been requested. The last list's two beats are requested only
+  after ``RUN`` is set again, and the run is void if every beat had been requested before the acknowledge.
+
+Runs on the tree of the commit that adds this section (its documents aside):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Result
+   * - ``signoff run --only lock,design,bench,coverage,mutants -j 8``
+     - PASS: bench 16 of 16, lines 100% and branches 99.6%, mutants 30 of 30 over all modules (one more proved
+       equivalent) and 19 of 20 in control logic (survivor 103, the ``run_fifo`` reset term above); the 12 RTL runs
+       take 4.95 s together
+   * - ``signoff run --only lock,design,bench -j 4`` on a copy of the tree with the fault
+     - FAIL: ``test=registers``, the other 11 runs pass (``ERROR: list request at cycle 9692, after RUN = 0 was
+       acknowledged during the ranking of query 2``)
+   * - The bench with the first case's checks left out, with the fault (scratch copy, Verilator)
+     - FAIL at the second case: ``ERROR: list request at cycle 12990, after RUN = 0 was acknowledged``, 22 cycles
+       after the acknowledge, so each case catches the fault alone
+   * - ``signoff run signoff/ivf_slice_eco.toml --only lock,design,bench,coverage,mutants -j 6`` on the tree patched
+       for release 1.1
+     - PASS: bench 16 of 16, lines 100% and branches 99.6%, mutants 100% over all modules and 95% in control logic
+
+The new cases have run on the RTL only. Run D and run E3 came before them, so no gate-level simulation has run the
+new ``test=registers``; the next ``make signoff`` runs it on both netlists.

@@ -13,6 +13,7 @@ module ivf_slice_tb;
   localparam int SHAPE_SHORT = 1;
   localparam int SHAPE_LONG = 2;
   localparam logic [7:0] NO_QUERY = 8'hFF;
+  localparam int RANKING_CYCLES = 1536;  // specification, Ranking overlap
 
   // run settings
   string test = "";
@@ -1166,14 +1167,52 @@ module ivf_slice_tb;
     expect_register(REG_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS while a query runs");
     wait_results(20000);
 
-    // RUN cleared as the walk of query 2 passes its empty lists, parked until then behind the held request port.
-    // No list is requested once the write is acknowledged, and the query completes after RUN is set again.
+    // RUN cleared while the ranking of query 2 is under way, from an idle engine. The ranking ends while RUN is 0,
+    // and no list is requested until RUN is set again. The run is void if query 2 requests a list before RUN = 0 is
+    // acknowledged, or if its first request comes a ranking time (1,536 cycles) or more after the write that sets RUN
+    // again, since its ranking had then not started before RUN fell.
+    begin
+      longint stop_edge;
+      longint run_edge;
+      send_query(2);
+      wait_taken(2, 5000);
+      wait_cycles(100);
+      cfg_write_register(REG_CTRL, 32'h0);
+      stop_edge = cfg_last_ack_cycle;
+      if (last_request_edge > taken_edge[2]) begin
+        fail($sformatf("query 2 requested a list at cycle %0d, before RUN = 0 was acknowledged, test is void",
+                       last_request_edge));
+      end
+      note($sformatf("query 2 taken at cycle %0d, RUN = 0 acknowledged at cycle %0d", taken_edge[2], stop_edge));
+      wait_cycles(3000);
+      if (last_request_edge > stop_edge) begin
+        fail($sformatf("list request at cycle %0d, after RUN = 0 was acknowledged during the ranking of query 2",
+                       last_request_edge));
+      end
+      expect_register(REG_STATUS, STATUS_IDLE, 32'h0, "STATUS with RUN = 0 after the ranking of query 2");
+      run_edge = cycle;
+      run_engine();
+      while (last_request_edge <= stop_edge) begin
+        @(posedge clk_core);
+        if (cycle - run_edge > 5000) fail("query 2 requests no list after RUN is set again");
+      end
+      if (last_request_edge - run_edge >= RANKING_CYCLES) begin
+        fail($sformatf("first request of query 2 %0d cycles after RUN is set again: its ranking had not started, %s",
+                       last_request_edge - run_edge, "test is void"));
+      end
+      note($sformatf("first request of query 2 %0d cycles after RUN is set again", last_request_edge - run_edge));
+      wait_results(20000);
+    end
+
+    // RUN cleared as the walk of query 3 passes its empty lists, parked until then behind the held request port.
+    // No list is requested once the write is acknowledged, so the last list, after 12 empty ones, waits until RUN is
+    // set again. The run is void if every list of the run was requested before the write was acknowledged.
     request_hold = 1'b1;
-    send_query(2);
-    wait_taken(2, 5000);
+    send_query(3);
+    wait_taken(3, 5000);
     while (!fab_req_valid) begin
       @(posedge clk_core);
-      if (cycle - taken_edge[2] > 5000) fail("query 2 requests no list");
+      if (cycle - taken_edge[3] > 5000) fail("query 3 requests no list");
     end
     wait_cycles(100);
     request_hold = 1'b0;
@@ -1181,7 +1220,11 @@ module ivf_slice_tb;
     begin
       longint stop_edge;
       stop_edge = cfg_last_ack_cycle;
-      note($sformatf("request port released and RUN = 0 acknowledged at cycle %0d", stop_edge));
+      if (requested_beats == beat_budget) begin
+        fail("every list of query 3 was requested before RUN = 0 was acknowledged, test is void");
+      end
+      note($sformatf("request port released and RUN = 0 acknowledged at cycle %0d, %0d of %0d list beats requested",
+                     stop_edge, requested_beats, beat_budget));
       wait_cycles(500);
       if (last_request_edge > stop_edge) begin
         fail($sformatf("list request at cycle %0d, after RUN = 0 was acknowledged", last_request_edge));

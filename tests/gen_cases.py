@@ -511,9 +511,13 @@ def registers():
     case = Case("registers", 7, random_length(10, 30), 107)
     case.add(case.query_near(0), 0)
     case.add(case.query_near(1), 8, [100] * 8)
+    walked = case.query_near(2)
 
-    # three one-vector lists and 13 empty ones, walked while RUN is cleared
-    case.add(case.query_near(2), 16, [1, 1, 1] + [0] * 13)
+    # eight lists of 24 vectors, ranked while RUN is cleared
+    case.add(case.query_near(3), 8, [24] * 8)
+
+    # three one-vector lists, 12 empty ones and a last one-vector list, walked while RUN is cleared
+    case.add(walked, 16, [1, 1, 1] + [0] * 12 + [1])
     case.write()
 
 
