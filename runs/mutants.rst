@@ -109,9 +109,8 @@ the ``reset_sync`` exclusion is unchanged even though the bypass is now exercise
 The run gate of the list prefetcher
 -----------------------------------
 
-A one-line fault outside the sign-off draw passed every run of the bench at commit ``4b048ca``: in
-``rtl/list_prefetcher.sv``, line 105, ``assign go = ctrl_run && !bist_busy;`` written as ``ctrl_run || !bist_busy``.
-It differs from the design in two cases.
+The fault ``assign go = ctrl_run || !bist_busy;`` in place of ``ctrl_run && !bist_busy`` (``rtl/list_prefetcher.sv``,
+line 105) lies outside the sign-off draw. It differs from the design in two cases.
 
 - ``RUN`` = 0 with no BIST running: the prefetcher goes on walking the directory and requesting lists. The interface
   (Operation) says that clearing ``RUN`` holds new list requests and that the search goes on where it stopped when
@@ -121,25 +120,20 @@ It differs from the design in two cases.
   no query holds a slot, so no probe list waits and none is formed while BIST runs. This is reasoning from the RTL;
   no proof was run.
 
-The registers run cleared ``RUN`` only once, while query 2 walked the 13 empty lists after its three one-vector lists,
-and checked only that no list was requested after the write was acknowledged. Nothing was left to request, so the
-fault passed. The faulty prefetcher finished the walk with ``RUN`` = 0, and the query's results came at cycle 9,899,
-before ``RUN`` was set again at cycle 10,324 (the bench of commit ``4b048ca`` with the fault, Verilator). No run
-cleared ``RUN`` while a ranking was under way.
+``test=registers`` has two cases that clear ``RUN`` with a list still to request (``tests/cases/registers``, written
+by ``tests/gen_cases.py``):
 
-``test=registers`` now has two such cases (``tests/cases/registers``, written by ``tests/gen_cases.py``):
-
-- A new query 2 of eight 24-vector lists goes to an idle engine, and ``RUN`` is cleared 100 cycles after the query is
+- Query 2, of eight 24-vector lists, goes to an idle engine, and ``RUN`` is cleared 100 cycles after the query is
   taken. The write is acknowledged 123 cycles after the query was taken, and the ranking of 1,536 cycles
   (specification, Ranking overlap) ends while ``RUN`` is 0. The run fails on a list request in the 3,000 cycles after
   the acknowledge and expects ``IDLE`` low. It then sets ``RUN`` again and is void unless the query's first request
   comes less than one ranking time after that write, since the ranking had otherwise not started before ``RUN`` fell.
   The design's first request comes 32 cycles after ``RUN`` is set again.
-- The walked query, now query 3, has a last one-vector list after its 12 empty lists. When ``RUN`` = 0 is
-  acknowledged, 1,538 of the run's 1,540 list beats have been requested. The last list's two beats are requested only
-  after ``RUN`` is set again, and the run is void if every beat had been requested before the acknowledge.
+- Query 3 has a last one-vector list after its 12 empty lists. When ``RUN`` = 0 is acknowledged, 1,538 of the run's
+  1,540 list beats have been requested. The last list's two beats are requested only after ``RUN`` is set again, and
+  the run is void if every beat had been requested before the acknowledge.
 
-Runs on the tree of the commit that adds this section (its documents aside):
+Runs on the tree of commit ``5a378e8``:
 
 .. list-table::
    :header-rows: 1

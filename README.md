@@ -88,12 +88,11 @@ cycles slows the responses behind it, so the bound is on every request's latency
 `LANES` = 4 synthesis of the mended RTL is byte-identical to that of the laid-out RTL, for release 1.0 and for the
 tree patched with `eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended RTL.
 
-A fault of the prefetcher's run gate (`ctrl_run || !bist_busy` for `ctrl_run && !bist_busy` in
-`rtl/list_prefetcher.sv`) passed every bench run at commit `4b048ca`, since no run cleared `RUN` with a list still to
-request. `test=registers` now clears `RUN` during a ranking and during a directory walk with a list after its empty
-lists, and fails on that fault in both cases; the half of the fault that acts only while BIST runs changes no output
-(runs/mutants.rst, by reasoning, not by proof). The function checks pass with the new cases, on RTL only: no gate-level
-simulation has run them.
+`test=registers` clears `RUN` during a ranking and during a directory walk with a list after its empty lists, and
+fails in both cases on the prefetcher's run gate fault (`ctrl_run || !bist_busy` for `ctrl_run && !bist_busy` in
+`rtl/list_prefetcher.sv`); the half of that fault that acts only while BIST runs changes no output (runs/mutants.rst,
+by reasoning, not by proof). The function checks pass with these cases on the RTL; no gate-level simulation has run
+them.
 
 Closed in run D: setup and hold in both modes at SS, TT and FF, slew and capacitance, the reset pin's bound, the
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation with BIST, power, IR drop and
