@@ -447,13 +447,13 @@ count from at most 3 cycles of ``clk_core`` after the fall or a count from after
 either. A read whose request is raised during the core reset or in the first cycle after it returns the count since
 the reset, which is 0 until the first vector is scored.
 
-A ``clk_cfg`` reset alone leaves the search running and the registers as they are, and ``VECTORS`` counts on
-through it. ``cfg_ack`` is low during it, apart from an acknowledge that rises within 2 cycles of ``clk_cfg`` after
-``rst_cfg_n`` falls, which still delivers valid read data. A read whose acknowledge has not risen by then is
-abandoned, and you must raise it again. A request raised during the reset or in the first cycle after it is served
-once the slice is ready. A write whose request was
-raised at least four ``clk_cfg`` cycles before ``rst_cfg_n`` fell takes effect; a write raised later may or may not
-take effect.
+A ``clk_cfg`` reset alone leaves the search running and the registers as they are, and ``VECTORS`` counts on through it.
+``cfg_ack`` is low during it, apart from an acknowledge that rises within 2 cycles of ``clk_cfg`` after ``rst_cfg_n``
+falls, which still delivers valid read data. A read whose acknowledge has not risen by then is abandoned, and you must
+raise it again. A request raised during the reset or in the first cycle after it is served once the slice is ready. A
+write whose request was raised at least four ``clk_cfg`` cycles before ``rst_cfg_n`` fell takes effect, and for a
+request raised during an earlier ``clk_cfg`` reset the four cycles count from that reset's rising edge; a write raised
+later may or may not take effect.
 
 Latency and throughput
 ----------------------

@@ -539,8 +539,7 @@ rising edge. Either reset may be asserted at any time, alone or together with th
      - Waits for its acknowledge. A write still waiting when the reset ends takes effect after it, and one
        acknowledged before the reset asserted is undone.
      - ``cfg_ack`` low. A request raised during the reset or in the first cycle after it is served once the slice
-       is ready. A write raised at least four ``clk_cfg`` cycles before ``rst_cfg_n`` fell takes effect, and a later
-       one may or may not.
+       is ready. Which earlier writes take effect is given in the interface's section Resets.
 
 A write whose request is raised only a few ``clk_cfg`` cycles before a core reset asserts may be performed just before
 the reset and undone by it, although its acknowledge reaches the pin during or after the reset. You should therefore
