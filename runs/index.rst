@@ -239,6 +239,17 @@ what followed.
      - 0 outside the stock classes
      - 75,932.6 die
      - third_pass.rst
+   * - Run D2: rebuild of release 1.0 from an empty build folder, whole sign-off, own checks
+     - ``cceebb9``
+     - sign-off, ``SIGNOFF FAIL`` on ``record`` alone (no ``bench_rate_bar`` row in the figures file); 29 pass;
+       every figure equal to run D's; ``gatesim`` 24 of 24 with the new bench cases
+     - +1.0
+     - 0
+     - +0.3
+     - \-
+     - 0 outside the stock classes
+     - 75,932.6 die
+     - third_pass.rst
    * - Router memory probe, first pass of the 1.0 route with jemalloc
      - ``a8940e3``
      - first pass of detailed route, peak 46,041 MB (glibc 47,835 MB)

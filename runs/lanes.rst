@@ -164,8 +164,9 @@ one holds back those behind it, and the ring slots are then held as long as the 
 bound of about 470 cycles in the specification's credit loop therefore applies to every request's latency, not to
 their mean, and the specification, the interface and the integration notes now say so.
 
-The run has been simulated on the RTL only. Run D and run E3 came before it, so the gate-level simulation of sign-off
-has not run it on either release's netlists.
+Sign-off ``gatesim`` has run it on release 1.0's synthesized and final netlists in run D2, a rebuild of release 1.0
+(third_pass.rst, "Rebuild of release 1.0"). Run E3 came before it, so no gate-level simulation has run it on release
+1.1's netlists.
 
 Checks
 ------

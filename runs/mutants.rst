@@ -154,5 +154,6 @@ Runs on the tree of commit ``5a378e8``:
        for release 1.1
      - PASS: bench 16 of 16, lines 100% and branches 99.6%, mutants 100% over all modules and 95% in control logic
 
-The new cases have run on the RTL only. Run D and run E3 came before them, so no gate-level simulation has run the
-new ``test=registers``; the next ``make signoff`` runs it on both netlists.
+Sign-off ``gatesim`` has run the new ``test=registers`` on release 1.0's synthesized and final netlists in run D2, a
+rebuild of release 1.0 (third_pass.rst, "Rebuild of release 1.0"), and it passes from all four starts on both. Run E3
+came before it, so no gate-level simulation has run it on release 1.1's netlists; ``make eco-signoff`` would.

@@ -1,4 +1,5 @@
 name,figure,value
+ivf_slice,bench_rate_bar,665
 ivf_slice,bench_result_latency_cycles,21
 ivf_slice,bench_vectors_per_kilocycle,666.4
 ivf_slice,bench_window_end_ns,17318
@@ -16,6 +17,7 @@ ivf_slice,setup_slack_ns,0.000952
 ivf_slice,synth_cells,131032
 ivf_slice,timed_endpoints,110776
 ivf_slice,wire_length_um,1.14911e+06
+ivf_slice_eco,bench_rate_bar,665
 ivf_slice_eco,bench_result_latency_cycles,21
 ivf_slice_eco,bench_vectors_per_kilocycle,666.4
 ivf_slice_eco,bench_window_end_ns,17318

@@ -235,3 +235,49 @@ IR drop 1.33%. Every own check passed, and every SRAM lead lay at 44.1 to 56.2 p
    SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels
 
 The release is recorded in the README as release 1.0.
+
+Rebuild of release 1.0 (run D2)
+-------------------------------
+
+``make signoff-run`` on commit ``cceebb9`` from an empty build folder on a new machine of the same kind (15 cores,
+47 GB and the 48 GB swap file): the flow from synthesis to the views, the whole sign-off run of
+``signoff/ivf_slice.toml`` with ``-j 8``, then the own checks. The commits after run D's change the bench, its cases
+and documents, and the RTL only at 3 and 5 lanes. The flow took 2 h 46 min, from synthesis to the last timing view (the
+detailed route 4,825 s with 0 violations and a peak of 47,844 MB), the sign-off run 2,644 s and the own checks 41
+minutes:
+
+.. code-block:: text
+
+   PASS  bench        16 of 16 items passed, 291 s
+   PASS  slack        36 of 36 items passed, 890 s
+   PASS  gatesim      24 of 24 items passed, 1734 s
+   PASS  routing      6 of 6 items passed, 2644 s
+   FAIL  record       18 of 19 items passed, 0 s
+           fail listed: 1 figures are not in runs/signoff.csv (--record writes them): bench_rate_bar
+   SIGNOFF FAIL ivf_slice (not signed off): 29 passed; failed: record; not applicable: frozen, antenna, levels, faults
+
+Every check but ``record`` passed, and every own check passed (floorplan and scan 21 items, Vt mix SLVT 17.0%,
+four-state reset check, scan shift, vector latency 16 cycles against 20, power window 3,700 to 7,800 ns, pin map,
+timing model, clock report with SRAM leads of 44.1 to 56.2 ps at SS). The 18 figures that ``record`` compared equal
+run D's in ``runs/signoff.csv``: setup +0.952 ps at SS, hold +0.267 ps at FF, 131,032 synthesized cells, 21,808 um2
+of cells, 1,149,110 um of wire and 120.3 mW.
+
+``gatesim`` ran the 12 bench runs on the synthesized and the final netlist, 24 items where run D had 22: the
+``varying_latency`` run and the ``registers`` cases that clear ``RUN`` during a ranking and during a walk are new
+since run D. On both netlists, from the three random starts and from all ones, ``test=registers`` prints:
+
+.. code-block:: text
+
+   [8224] registers: query 2 taken at cycle 8093, RUN = 0 acknowledged at cycle 8216
+   [11288] registers: first request of query 2 32 cycles after RUN is set again
+   [13416] registers: request port released and RUN = 0 acknowledged at cycle 13408, 1538 of 1540 list beats requested
+   BENCH PASS
+
+The ``record`` miss is in the project's figures, not in the build. The bench's rate runs have printed ``FIGURE
+rate_bar`` since commit ``1b3895b``, which came after run D and run E3, and ``runs/signoff.csv`` had no row for
+it, so the ``record`` check of every whole run or release run since that commit fails. The release runs of both
+releases came before it. ``signoff run signoff/ivf_slice.toml --only bench --record``, and the same with
+``signoff/ivf_slice_eco.toml`` on the patched tree, wrote the row (665 for each) and left the other four bench
+figures at the values they had. ``--only bench,record`` then passes ``record`` (6 of 6 items). No whole run has
+compared the renewed file, and the ECO of release 1.1 was not rebuilt, so its final netlist has not run the new
+cases either.

@@ -25,6 +25,8 @@ round of threshold swaps alone, which needs no routing (runs/third_pass.rst). Fi
 - run D: `make signoff RECORD=1` on commit `9e10ee2`, the whole sign-off run with the own checks after it
   (`SIGNOFF PASS`, runs/third_pass.rst);
 - pass 3: the stage reports of the flow run behind run D (placement, tree, global and detailed route, repair round);
+- run D2: `make signoff-run` on commit `cceebb9` from an empty build folder, a rebuild of release 1.0 whose figures
+  all equal run D's (`SIGNOFF FAIL` on `record` alone, below; runs/third_pass.rst);
 - run C: `make signoff ECO_ROUND=swap RECORD=1` on commit `b55f028`, pass 2 (`SIGNOFF OPEN`, runs/signoff_second.rst),
   given where a figure is compared.
 
@@ -78,27 +80,36 @@ clock_report: PASS
 
 RTL freeze is declared at commit `f0bc8d2` (runs/rtl_freeze.rst). The only RTL change after it mends two faults at
 `LANES` = 3 and 5 (runs/lanes.rst): the lanes now take vectors in turn across the vector number wrap, and at 3 lanes a
-six-vector fill buffer keeps every lane reading at the full fabric rate at a constant fabric latency (500.4 vectors
-per kilocycle at 450 cycles, was 353.2); when the latency varies from request to request the rate falls
-(specification, Lanes). `make lanes` runs both at 3 and 5 lanes and passes. The bench's `varying_latency` run draws
-each list request's fabric latency from 1 to 450 cycles: the 4-lane block keeps 666.4 vectors per kilocycle (bar 665),
-as does a 5-lane one, and a 3-lane one gives 442.6 with exact results (bench runs on commit `3b96609`,
-runs/lanes.rst). It has run on the RTL only, since run D and run E3 came before it. A request of more than about 470
-cycles slows the responses behind it, so the bound is on every request's latency. The 4-lane netlist is unchanged:
-`LANES` = 4 synthesis of the mended RTL is byte-identical to that of the laid-out RTL, for release 1.0 and for the
-tree patched with `eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended RTL.
+six-vector fill buffer keeps every lane reading at the full fabric rate at a constant fabric latency (500.4 vectors per
+kilocycle at 450 cycles, was 353.2); when the latency varies from request to request the rate falls (specification,
+Lanes). `make lanes` runs both at 3 and 5 lanes and passes. The bench's `varying_latency` run draws each list request's
+fabric latency from 1 to 450 cycles: the 4-lane block keeps 666.4 vectors per kilocycle (bar 665), as does a 5-lane one,
+and a 3-lane one gives 442.6 with exact results (bench runs on commit `3b96609`, runs/lanes.rst). Run D2 ran it on
+release 1.0's synthesized and final netlists; on the tree patched for release 1.1 it has run on the RTL only. A request
+of more than about 470 cycles slows the responses behind it, so the bound is on every request's latency. The 4-lane
+netlist is unchanged: `LANES` = 4 synthesis of the mended RTL is byte-identical to that of the laid-out RTL, for release
+1.0 and for the tree patched with `eco/vectors.patch`, so the layout, sign-off and figures below stand for the mended
+RTL.
 
-`test=registers` clears `RUN` during a ranking and during a directory walk with a list after its empty lists, and
-fails in both cases on the prefetcher's run gate fault (`ctrl_run || !bist_busy` for `ctrl_run && !bist_busy` in
-`rtl/list_prefetcher.sv`); the half of that fault that acts only while BIST runs changes no output (runs/mutants.rst,
-by reasoning, not by proof). The function checks pass with these cases on the RTL; no gate-level simulation has run
-them.
+`test=registers` clears `RUN` during a ranking and during a directory walk with a list after its empty lists, and fails
+in both cases on the prefetcher's run gate fault (`ctrl_run || !bist_busy` for `ctrl_run && !bist_busy` in
+`rtl/list_prefetcher.sv`); the half of that fault that acts only while BIST runs changes no output (runs/mutants.rst, by
+reasoning, not by proof). The function checks pass with these cases on the RTL, and `gatesim` passes them on release
+1.0's synthesized and final netlists in run D2 (24 of 24 items); no gate-level simulation of release 1.1's netlists has
+run them.
 
 Closed in run D: setup and hold in both modes at SS, TT and FF, slew and capacitance, the reset pin's bound, the
 clock tree's skew and port skew, routing, DRC, LVS, equivalence, gate-level simulation with BIST, power, IR drop and
 the die area, by the sign-off command; and the own checks listed above.
 
 `signoff/pending` holds no row: no check of either release's sign-off and no own check fails.
+
+Run D2 rebuilt release 1.0 and failed only `record`: the bench has printed the figure `bench_rate_bar` since after run D
+and run E3, and `runs/signoff.csv` had no row for it, so `record` could not pass in a whole run. Both releases' release
+runs came before it. `--only bench --record` for both configurations wrote the row (665 each, the other bench figures
+unchanged), and `--only bench,record` then passes; no whole run has compared the renewed file yet. Every other check of
+run D2 and every own check passed, with setup +1.0 ps at SS and hold +0.3 ps at FF as in run D (runs/third_pass.rst,
+"Rebuild of release 1.0").
 
 **Release 1.0 is commit `4c28b6e`.** `signoff run signoff/ivf_slice.toml --release` on run D's build gives
 `SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels`, with `faults` (the six own checks seen
