@@ -242,7 +242,8 @@ what followed.
    * - Run D2: rebuild of release 1.0 from an empty build folder, whole sign-off, own checks
      - ``cceebb9``
      - sign-off, ``SIGNOFF FAIL`` on ``record`` alone (no ``bench_rate_bar`` row in the figures file); 29 pass;
-       every figure equal to run D's; ``gatesim`` 24 of 24 with the new bench cases
+       every figure equal to run D's; ``gatesim`` 24 of 24 with the new bench cases. Sign-off again on ``7abe3d0``
+       with the row: ``SIGNOFF PASS``, 30 pass, ``record`` 20 of 20
      - +1.0
      - 0
      - +0.3

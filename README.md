@@ -26,7 +26,8 @@ round of threshold swaps alone, which needs no routing (runs/third_pass.rst). Fi
   (`SIGNOFF PASS`, runs/third_pass.rst);
 - pass 3: the stage reports of the flow run behind run D (placement, tree, global and detailed route, repair round);
 - run D2: `make signoff-run` on commit `cceebb9` from an empty build folder, a rebuild of release 1.0 whose figures
-  all equal run D's (`SIGNOFF FAIL` on `record` alone, below; runs/third_pass.rst);
+  all equal run D's (`SIGNOFF FAIL` on `record` alone, then `SIGNOFF PASS` on commit `7abe3d0` once the figures file
+  held the bench's rate bar; below, and runs/third_pass.rst);
 - run C: `make signoff ECO_ROUND=swap RECORD=1` on commit `b55f028`, pass 2 (`SIGNOFF OPEN`, runs/signoff_second.rst),
   given where a figure is compared.
 
@@ -107,9 +108,11 @@ the die area, by the sign-off command; and the own checks listed above.
 Run D2 rebuilt release 1.0 and failed only `record`: the bench has printed the figure `bench_rate_bar` since after run D
 and run E3, and `runs/signoff.csv` had no row for it, so `record` could not pass in a whole run. Both releases' release
 runs came before it. `--only bench --record` for both configurations wrote the row (665 each, the other bench figures
-unchanged), and `--only bench,record` then passes; no whole run has compared the renewed file yet. Every other check of
-run D2 and every own check passed, with setup +1.0 ps at SS and hold +0.3 ps at FF as in run D (runs/third_pass.rst,
-"Rebuild of release 1.0").
+unchanged), and `--only bench,record` then passes. The whole sign-off run on run D2's build with the renewed file
+(commit `7abe3d0`) gives `SIGNOFF PASS ivf_slice: 30 passed; not applicable: frozen, antenna, levels, faults`, with
+`record` 20 of 20. No whole run of release 1.1's configuration has compared its new row, since the ECO was not rebuilt.
+Every other check of run D2 and every own check passed, with setup +1.0 ps at SS and hold +0.3 ps at FF as in run D
+(runs/third_pass.rst, "Rebuild of release 1.0").
 
 **Release 1.0 is commit `4c28b6e`.** `signoff run signoff/ivf_slice.toml --release` on run D's build gives
 `SIGNOFF PASS ivf_slice: 31 passed; not applicable: frozen, antenna, levels`, with `faults` (the six own checks seen
